@@ -1,0 +1,182 @@
+====================
+Design review record
+====================
+
+.. sectnum::
+
+The implementation plan was reviewed against the requirements before design
+work began, by working concrete cases through it: area and pin counts against
+the floorplan, timing budgets across boundaries and corners, the clock and
+power plans, and the design's own hazards. A second review of the plan found
+four more cases (R2-1 to R2-4). Each finding is listed with its failing case,
+its severity, the fix taken or the reason for none, and the test or run that
+covers it. Bench runs are named by their ``+test`` argument in tb/hda_tb.sv.
+
+Findings
+========
+
+The findings and their dispositions are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Fills on underlyings 0, 4, 8, 0 in consecutive slots of slice 0. The
+       second fill on 0 reads the accumulator at edge 3, before the first
+       one's write at edge 7, and no later stage holds underlying 0, so the
+       first quantity is lost. With three fills between them the read meets
+       the write on one edge and returns X. The last-reported banks have the
+       same fault.
+     - Serious
+     - Each fill's operand is replaced from every in-flight sum, stage by
+       stage, and the loop keeps one 2:1 multiplexer. The hedge monitor
+       forwards the same way.
+     - Bench ``test=forwarding``: fills on one underlying at distances 1 to 6
+       slots, interleaved with others, with threshold 0 so that every net
+       position is reported.
+   * - DR-2
+     - Fill A at index 40 and fill C at index 48 of one underlying, two slots
+       apart. C reads banks 0 and 1 at row 1 half 1 on the edge at which A
+       writes row 1 half 0. The windows do not overlap, nothing is forwarded,
+       and C writes back X.
+     - Serious
+     - Rows are read, decayed and written whole, and forwarding matches bank
+       and row.
+     - Bench ``test=forwarding``: fills 4 to 16 indices apart on one
+       underlying in consecutive slots.
+   * - DR-3
+     - An intensity scrub that reads a row before a fill's write clears the
+       fill's bump one slot later, and under fills every cycle the scrub
+       needs forced empty slots.
+     - Serious
+     - No scrub. Two period flags per row in flip-flops make a row older than
+       one period read as zero.
+     - Bench ``test=epochs``: a short epoch length across several 128-epoch
+       periods with fills on one underlying every cycle.
+   * - DR-4
+     - SRAM contents are undefined after reset, so the first fill reads X and
+       ``hr_tvalid``, the credits and ``fill*_tready`` go unknown.
+     - Serious
+     - A 256-cycle clear walk after each core reset with every port held not
+       ready, a fill-enable bit, and intensity flags reset to zero.
+     - Bench ``test=resets`` (an access in the first cycle each port opens,
+       after each reset) and the four-state simulation after reset.
+   * - DR-5
+     - With ``rst_n`` low and ``s_axil_aresetn`` high, a parameter write was
+       accepted although the logic that performs it was in reset.
+     - Serious
+     - The AXI4-Lite readies stay low while either domain is in reset.
+     - Bench ``test=resets``: a core reset alone in mid-traffic with
+       AXI4-Lite writes and reads during and right after it.
+   * - DR-6
+     - An outside divider lags by 35 to 90 ps across corners, so hold repair
+       against ideal aligned clocks leaves failing paths between ``clk`` and
+       ``axil_clk``.
+     - Serious
+     - A 50 ps phase tolerance at the pins, modelled as a source latency
+       range on ``axil_clk``.
+     - Sign-off hold at FF and SS on every path between the two clocks, and
+       flat timing across the hierarchy.
+   * - DR-7
+     - SRAM power alone reads 1.6% of drop at the top with one feed point per
+       bump, and 2.4% with the flip-flops' clock power.
+     - Serious
+     - M9 straps under each 16 um pad with a source at each crossing, and a
+       power budget (revised by R2-4).
+     - The first power and IR runs at every level, against the budget.
+   * - DR-8
+     - Ready driving the enables of a 145-bit output register and a 145-bit
+       skid register takes about 243 ps in LVT with derate, against 205 ps.
+     - Serious
+     - A two-entry output buffer in which ready updates only a read pointer
+       and two valid bits.
+     - Placed and signed-off timing of the paths from ``rq_tready`` at SS.
+       Bench ``test=backpressure`` toggles ``rq_tready`` every cycle.
+   * - DR-9
+     - Sized with 20% growth already added, the slice started at about 56%
+       utilization.
+     - Minor
+     - The slice is sized from the synthesized cells with scan flip-flops,
+       taps and macros at 62%.
+     - The floorplan script's utilization at placement, held by the
+       floorplan check in CI.
+   * - DR-10
+     - The parameter SRAM has no write mask, so a 32-bit write would
+       overwrite the other half of the word.
+     - Minor
+     - A staging register for the low half, committed by the high-half write.
+     - Bench ``test=params``: halves written apart, with fills between them.
+   * - DR-11
+     - At W = 12 a window aligned to 6 splits lane group 0 across two banks,
+       and at the ladder end a fill at 126 got a window without its own
+       series.
+     - Minor
+     - Windows align to one Greeks word at every W.
+     - Bench ``test=ladder_ends`` at both ends of a ladder, and the model at
+       W = 8, 12 and 16.
+   * - DR-12
+     - Sign-off allows 1.5 times the locked cell count, so the size check
+       passes up to three times the plan.
+     - Minor
+     - None. The ceilings are wide because synthesis settings alone move the
+       count by half. The floorplan is held by the utilization check and the
+       sizing parameter.
+     - The floorplan check in CI.
+   * - R2-1
+     - Both resets end and the clear walk starts. Software writes underlying
+       127's parameters at once, they commit at about cycle 40, and the walk
+       reaches row 127 at cycle 127 and zeroes them. Software had a normal
+       write response.
+     - Serious
+     - The AXI4-Lite readies stay low until the clear walk has ended, as for
+       the fill and Greeks ports.
+     - Bench ``test=resets``: parameter writes issued in the first cycles
+       after reset, checked after the walk.
+   * - R2-2
+     - A fill bumps a row in the last cycle of epoch 127 and its write lands
+       in epoch 128. The flag then lasts through epoch 383, and a read in
+       epoch 383 computes an 8-bit age of (383 - 127) mod 256 = 0, so the old
+       intensity returns undecayed.
+     - Serious
+     - The epoch counter and the stamp are nine bits. The row has room, as it
+       uses 57 of its 64 bits.
+     - Bench ``test=epochs``: the row written at the end of epoch 127 and read
+       in epoch 383.
+   * - R2-3
+     - Only ``rst_n`` is pulsed while the block runs. The walk zeroes every
+       parameter and Greeks word, but fill-enable lives in the AXI4-Lite
+       domain and stays set, so fills resume against zero parameters without
+       software.
+     - Serious
+     - A core reset also clears ``CTRL.FILL_EN``, which stays clear until
+       software sets it again.
+     - Bench ``test=resets``: a core-only reset, then fills held off until
+       ``CTRL.FILL_EN`` is written.
+   * - R2-4
+     - The 320 mW budget was derived from the A0 area. B0 is 0.125 mm2 and
+       allows only about 300 mW at 2.4 W/mm2, and a slice sharing the logic
+       power by cell count draws about 2.67 W/mm2, over its share. The slice
+       layout and bump plan are frozen for B0.
+     - Serious
+     - A budget of 300 mW for both revisions, at most 66 mW per slice and
+       36 mW at the top, and the slice's workload power checked against its
+       share before its layout is frozen.
+     - The power runs at each level, against these shares.
+
+Cases that held
+===============
+
+The review also worked the following cases through the plan and found them
+sound: the 12-edge latency, two fills in one cycle, fills on one underlying
+in adjacent slots, the address and bank mappings at W = 16, the lane wiring
+and packer rotation, a Greeks write meeting a fill, the requote merge with
+ready high and low, credits with both ready inputs held low, every fill
+crossing a hedge threshold, accumulator saturation, shift mode entry and
+exit, the B0 fit, port pin counts, the SRAM read paths, the delay of the
+accumulate loop, and the locked names and keys.

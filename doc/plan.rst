@@ -1,0 +1,269 @@
+=========================================
+Cofferdam-HDA implementation specification
+=========================================
+
+.. sectnum::
+
+Cofferdam-HDA is the fill-triggered requote and hedge-delta accumulator of a
+market-making ASIC. It takes option fills from two order gateways, keeps the
+net delta and net gamma of each of 128 underlyings, raises a decaying fill
+intensity on the strikes around every fill, and sends the quote engine a
+64-bit request to widen or pull those strikes. Net positions that move past a
+per-underlying threshold are reported to the hedger. The block covers 16,384
+option series and is built in ASAP7 for a 1.5625 GHz core clock (640 ps).
+
+The ports, data formats, registers, function and ordering rules are given in
+doc/interface.rst. This document gives the structure, clocking, resets,
+modes, floorplan, budgets and the sizes and margins behind them.
+
+Structure
+=========
+
+The work is split over four identical slices of 32 underlyings each and a top
+level. A fill goes to slice ``underlying[1:0]``, so neighbouring underlyings
+land on different slices. The slice is hardened once and placed four times.
+The top level exists in two revisions, A0 and B0, which share the RTL and the
+slice layout and differ only in the top floorplan.
+
+The units and their memories are listed in the table below.
+
+==================  =========  =============================================================
+Unit                Level      Content
+==================  =========  =============================================================
+Ingress             top        West registers of both fill inputs, parameter lookup
+Dispatch            top        Per-slice queues, credits, one operation per slice per cycle
+Parameter tables    top        Two copies of 128 x 64 (``fakeram7_128x64``), staging register
+Greeks router       top        Greeks queue, slice selection
+Requote merge       top        Per-slice requote queues, two-of-four merge, east output buffer
+Hedge monitor       top        Four last-reported banks (``fakeregfile_32x46``), report queue
+Register block      top        AXI4-Lite slave on ``s_axil_aclk``, counters, status
+Clear walk          top        Zero fill of every SRAM row after a core reset
+Window and input    slice      Fill registers, window and bank rows
+Greeks banks        slice      Four 256 x 128 (``fakeram_256x128``), one word per four strikes
+Intensity           slice      Four 128 x 64 two-port (``fakeregfile_128x64``), row flags
+Accumulators        slice      Net delta and net gamma, two 32 x 46 two-port (``fakeregfile_32x46``)
+Lanes               slice      W width multipliers and actions
+Packer              slice      Request assembly and output register
+==================  =========  =============================================================
+
+Pipeline
+--------
+
+Every fill passes the stages below, and each fill produces exactly one
+request. The left column counts clock edges from the edge that accepts the
+fill. The plan takes 12 edges against the specification's limit of 14.
+
+====  ================  ===============================================================
+Edge  Unit              Work registered on this edge
+====  ================  ===============================================================
+0     ingress           Fill registered at the west edge
+1     dispatch          Slice chosen, queue written or bypassed, parameter SRAM read
+2     slice input       Fill registered in the slice, parameter word registered at top
+3     slice window      Window, bank rows and accumulator address at the SRAMs
+4     slice read        Greeks, intensity rows, net delta and net gamma registered
+5     slice             Own delta and gamma selected, first product stage, decay and bump
+6     slice             Products of quantity with delta and gamma, first lane stage
+7     slice accumulate  Net delta and gamma updated (one-cycle loop), second lane stage
+8     slice lanes       Width multipliers, position update at the slice output
+9     slice lanes       Actions against the widen and pull levels
+10    slice packer      Request registered at the slice output
+11    top merge         Four-way merge into the east output buffer
+12    east port         Request beat transferred to the quote engine
+====  ================  ===============================================================
+
+The accumulators are read at edge 3 and written at edge 7, so up to four
+earlier fills of the same slice are in flight when a fill reads. Each fill's
+operand is replaced, stage by stage, by the newest in-flight sum of its
+underlying, and at edge 7 the adder takes either that operand or its own
+output. The loop therefore holds only the adder, the saturation and one 2:1
+multiplexer. Intensity rows are forwarded the same way, by bank and row.
+
+Window and banks
+----------------
+
+A Greeks word holds four adjacent strikes. In the slice the word of
+underlying u and word index w lies in bank ``w[1:0]`` at row
+``{u[4:0], w[4:2]}``. With W = 16 the window is four consecutive words, one
+from each bank, so lane group j is wired to bank j and needs no crossbar. The
+packer rotates the action codes by the window's starting bank instead. Below
+16, a lane group takes one of at most four banks through a small multiplexer.
+
+An intensity row holds eight 6-bit values, the two Greeks words of one bank
+that share the row, with a 9-bit epoch stamp. The row of word w lies in bank
+``w[1:0]`` at row ``{u[4:0], w[4:3]}``, half ``w[2]``. Decay is applied when a
+row is read, and the fill writes back the whole row, decayed, bumped where
+the window lies, and stamped. Two flags per row, in flip-flops, mark a write
+in the current and in the previous period of 128 epochs. A row with neither
+flag reads as zero. Because any value is zero after six epochs of decay, this
+equals the decayed value, and a 9-bit stamp can never be more than 511
+epochs old while a flag is set.
+
+Clocks, resets and modes
+========================
+
+The clocks are listed in the table below. Their SDC names are fixed by the
+sign-off limits.
+
+==========  ===============  ========  ==================================================
+SDC name    Port             Period    Use
+==========  ===============  ========  ==================================================
+clk         ``clk``          640 ps    Core clock, the MAC word rate
+axil_clk    ``s_axil_aclk``  1280 ps   AXI4-Lite, divided by two outside the block
+scan_clk    ``scan_clk``     10 ns     Scan shift, asynchronous to both
+==========  ===============  ========  ==================================================
+
+``axil_clk`` is divided from the same source as ``clk``, and each of its
+rising edges is delivered within 50 ps of the coincident ``clk`` edge at the
+pins, at every corner. An outside divider's output lags its input by 35 to
+90 ps across corners, so the integration must balance it to this tolerance.
+The SDC defines ``axil_clk`` on the same edge as ``clk`` with a source
+latency range of -50 to +50 ps, so that setup and hold repair cover the
+tolerance. Paths between the two clocks are then ordinary synchronous paths.
+The two clock trees are built from separate ports and balanced against each
+other at the top within 30 ps.
+
+Each functional clock has its own reset (``rst_n`` for the core and
+``s_axil_aresetn`` for AXI4-Lite). Both are asynchronous at the pins, pass
+through a two-stage synchronizer, and act as synchronous resets inside,
+because no ASAP7 scan flip-flop has an asynchronous reset. The minimum reset
+length of 16 core cycles covers the synchronizer (two cycles of the slower
+clock), the flag by which each domain sees the other's reset, and one
+complete AXI4-Lite handshake. The effect of each reset alone is given in
+doc/interface.rst.
+
+The two modes are named ``func`` and ``shift``. In ``shift``, ``scan_mode``
+and ``scan_en`` are 1, the clock multiplexers at both roots select
+``scan_clk``, every clock gate is forced open by its test enable, and the
+synchronized resets are held inactive. Full scan is inserted after synthesis:
+flip-flops are swapped for scan flip-flops after the floorplan and stitched by
+location after a first global placement. The top has two chains of its own,
+and each slice two more, for ten chains in all.
+
+Interfaces and budgets
+======================
+
+Port budgets count from the mean clock arrival at the registers. The
+specification's budgets and the project's own are listed below.
+
+=======================  ========  =======  =================================================
+Ports                    Input     Output   Source
+=======================  ========  =======  =================================================
+``fill*_tvalid/tdata``   288 ps             Specification
+``fill*_tready``                   288 ps   Own: the gateway samples it as it drives data
+``rq_tvalid/tdata/tkeep``          416 ps   Specification
+``rq_tready``            416 ps             Specification
+``gw_*``                 320 ps    320 ps   Specification
+``s_axil_*``             640 ps    640 ps   Specification, on ``axil_clk``
+``hr_tvalid/tdata``                256 ps   Specification
+``hr_tready``            256 ps             Own: the same distance as the report data
+=======================  ========  =======  =================================================
+
+The budget of ``rq_tready`` leaves 205 ps after the derated launch, so ready
+updates only the output buffer's read pointer and two valid bits. The request
+data leaves through a multiplexer selected by the registered pointer, with no
+flip-flop after it, because the tick-to-trade path allows no flop at the
+distant quote engine.
+
+Memories
+========
+
+The 46 SRAMs are the kit's macros, each behind a wrapper of the project's own.
+The kit ships no usable model for the register files or for
+``fakeram7_128x64``, so the project's simulation models stand in sim/macros/.
+The table below lists them.
+
+==============================  ===================  ===============  =========  =====  =====
+Use                             Macro                Size (um)        Per slice  Top    Total
+==============================  ===================  ===============  =========  =====  =====
+Greeks                          fakeram_256x128      16.72 x 84.0     4                 16
+Intensity                       fakeregfile_128x64   8.36 x 33.6      4                 16
+Net delta and net gamma         fakeregfile_32x46    6.08 x 16.8      2                 8
+Last reported net delta         fakeregfile_32x46    6.08 x 16.8                4      4
+Parameters                      fakeram7_128x64      16.72 x 21.6               2      2
+==============================  ===================  ===============  =========  =====  =====
+
+All macros have their pins on the left edge on M4 and block M1 to M4. Their
+clock-to-output is 218 ps in a typical-only view, which sign-off derates by
+10%, so every SRAM output is registered before any logic. A two-port read of
+an address written on the same edge is never issued, and the models return X
+for it.
+
+No SRAM has a reset. After a core reset, the clear walk writes zeros into
+every Greeks, accumulator, last-reported and parameter row, all banks in
+parallel, in 256 cycles. Every port, AXI4-Lite included, stays not ready
+until it ends, so a parameter write can never be erased by the walk. Fills
+wait in addition for ``CTRL.FILL_EN``, which a core reset clears.
+
+Floorplan
+=========
+
+Signals at the top cross a slice only on M7, which is vertical. All
+horizontal top wiring therefore runs in a band between the two slice rows, and
+the slices are placed as a 2 x 2 array around it. The south row is placed R0
+and the north row MX, so both face the band.
+
+The slice is cut into four columns, one per lane group. Each column holds its
+Greeks bank at the slice's far edge and its intensity bank beside it, with the
+macro pins turned towards the column's lanes. The accumulators and the packer
+sit near the pins, and all slice pins are on the edge that faces the band.
+The slice is sized so that its content at the start of placement (synthesized
+cells with scan flip-flops, taps and macros) fills 62% of the core. Clock
+tree, repair and hold buffers then raise the utilization by a few points.
+
+The A0 top is a rectangle 1.05 wide to 1 tall. The two columns are separated
+by one plain channel of at most 12 um, which carries the south pins' routes up
+to the band. The band holds the west ingress and dispatch with the parameter
+SRAMs, the Greeks router and register block in the middle, and the requote
+merge with its output buffer at the east end. In A0 a north strip of 6% of
+the die height holds the hedge monitor, its four banks and the report
+register, under the north pins. West and east pins lie at the ends of the
+band, clear of the strip. South pins sit around the channel and in front of
+the south slices, and north pins along the north edge over the columns.
+
+B0 removes the north strip. The die keeps its width, its south, west and east
+pins and its slice positions. The hedge monitor moves into the band, and the
+north pins keep their order and x offsets on the lowered edge. The band is
+sized in A0 so that B0 holds all top logic at no more than 70% utilization.
+
+The first estimate was a slice of about 181 x 152 um (72,000 cells at about
+0.13 um2, 9% for scan flip-flops and 6,950 um2 of macros at 62%) and a die of
+about 374 x 356 um for A0 and 374 x 335 um for B0. The outlines are fixed
+from measured area at RTL freeze, and the figures reached stand in runs/.
+
+Timing plan
+===========
+
+The timer runs at SS, 0.63 V, 100 C with 5% OCV, 19 ps setup and 8 ps hold
+uncertainty, and hold is also checked at FF. Long paths are fixed in the RTL
+until placed slack at SS with scan flip-flops, clock gates and derates is
+within 5% of the period (-32 ps).
+
+The three risks of the requirements are met by structure. The Greeks read goes
+to fixed lane groups, so no bank output fans out across the slice. The
+accumulate loop holds only the adder, the saturation and the forward
+multiplexer. Requote ready reaches only a pointer and two valid bits at the
+east edge.
+
+The clock tree at the top is balanced to the slices' clock pins using the
+latency in their timing views, and ``axil_clk`` is balanced to ``clk`` within
+30 ps. SLVT cells are limited to 28% of cells.
+
+Power
+=====
+
+Slices use M1 to M6, and their supply pins are on M6. The top routes signals
+on M1 to M7, and M8 and M9 carry a power mesh only. The mesh is fed from the
+package's bumps, 16 um pads with one rail's bumps every 50 um and the other
+rail's offset by half a pitch. This package plan is fixed. Several M9 straps
+pass under each pad, and the points where they do are the sources.
+
+The 3% static drop is shared as 1% inside the slice and 2% at the top, since
+the drops of the two levels add. At this bump plan 2% holds to about
+2.4 W/mm2. B0 is the smaller die (about 0.125 mm2), which allows about
+300 mW, and a slice of about 0.0275 mm2 at the same density allows about
+66 mW. The budget at the SS workload is therefore 300 mW for both revisions,
+at most 66 mW per slice and 36 mW at the top. The SRAMs' stated power is
+31 mW per slice and 10 mW at the top. Clock gating on idle lanes and queues
+holds the flip-flops' clock power. A slice's workload power is checked
+against its share before its layout is frozen, because B0 reuses that layout
+and the bump plan cannot change.

@@ -1,0 +1,69 @@
+# ============================================================================
+# hda_top_b0.toml
+# Sign-off configuration of the B0 top level
+# ============================================================================
+include = "signoff/hda_top_b0.limits.toml"
+design  = "design.json"
+patience = 3
+
+# Divided from the core clock outside the block, rising edges aligned
+related_clocks = [["clk", "axil_clk"]]
+
+[files]
+synth = "build/flow/synth/hda_top/synth.v"
+def   = "build/flow/top/b0/final.def"
+gds   = "build/flow/top/b0/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/hda_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/hda_top.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Hardened slice and memories
+# ----------------------------------------------------------------------------
+[[macro]]
+name = "hda_slice"
+lef  = "build/flow/slice/hda_slice.lef"
+gds  = "build/flow/slice/final.gds"
+lib  = { slow = "build/flow/slice/hda_slice_SS.lib", typical = "build/flow/slice/hda_slice_TT.lib", fast = "build/flow/slice/hda_slice_FF.lib" }
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["sim/macros/fakeram_256x128.v"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["sim/macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name  = "fakeregfile_32x46"
+model = ["sim/macros/fakeregfile_32x46.v"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["sim/macros/fakeram7_128x64.v"]
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "s_axil_aresetn"]
+modes  = ["func"]
+reason = "asynchronous reset pins, each through its two-stage synchronizer"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped and chains stitched after placement"
