@@ -284,18 +284,21 @@ whole intensity row when any of it is touched gives the same values.
 Epochs
 ------
 
-The epoch counter restarts when ``CTRL.FILL_EN`` is set. The cycle in which
-``fill0_tready`` and ``fill1_tready`` first read 1 after that (every queue is
-empty, so they rise together) is cycle 0 of epoch 0. The epoch then advances
-by one every L core cycles, where L is ``EPOCH_LEN`` sampled at the restart
-(0 is taken as 1), so cycle k lies in epoch k div L. A fill's epoch is the
-epoch of the cycle in which the dispatch issues it to its slice. A fill that
-is accepted in cycle n and meets no contention (no earlier fill or Greeks
-write waiting for its slice, and room for its results) is issued in cycle
-n+1. Write ``EPOCH_LEN`` only while ``CTRL.FILL_EN`` is 0. The counter keeps
-nine bits inside the block, and the row flags described in the plan make a
-row that was last written 128 or more epochs ago read as zero, which equals
-the decayed value, so the wrap of the counter is never seen.
+The epoch counter restarts when ``CTRL.FILL_EN`` is set for the first time
+after a core reset. The cycle in which ``fill0_tready`` and ``fill1_tready``
+first read 1 after that (every queue is empty, so they rise together) is
+cycle 0 of epoch 0. The epoch then advances by one every L core cycles, where
+L is ``EPOCH_LEN`` sampled at the restart (0 is taken as 1), so cycle k lies
+in epoch k div L. The counter keeps running until the next core reset,
+whatever ``CTRL.FILL_EN`` does later, so intensity decays in real time while
+fills are disabled. A write to ``EPOCH_LEN`` therefore takes effect at the
+first enable after the next core reset. A fill's epoch is the epoch of the
+cycle in which the dispatch issues it to its slice. A fill that is accepted
+in cycle n and meets no contention (no earlier fill or Greeks write waiting
+for its slice, and room for its results) is issued in cycle n+1. The counter
+keeps nine bits inside the block, and the row flags described in the plan
+make a row that was last written 128 or more epochs ago read as zero, which
+equals the decayed value, so the wrap of the counter is never seen.
 
 Width multipliers and actions
 -----------------------------
@@ -435,13 +438,13 @@ Port                       Dir    Meaning
 ``prm_word[63:0]``         in     Parameter word of the fill issued one cycle earlier
 ``gwr_valid``              in     A Greeks write is issued in this cycle (never with a fill)
 ``gwr_address[9:0]``       in     {underlying within the slice, word}
-``gwr_data[127:0]``        in     Four strikes as in the Greeks write
+``gwr_data[127:0]``        in     ``gw_data[139:12]``: delta k at [32k +: 16], gamma k at [32k+16 +: 16]
 ``cfg_bump[5:0]``          in     ``CTRL.BUMP``
 ``cfg_epoch[8:0]``         in     Current epoch, modulo 512, registered with each fill
 ``cfg_clear``              in     Clear walk active
 ``cfg_clear_row[7:0]``     in     Row written with zero in this cycle of the walk
 ``req_valid``              out    A request is valid
-``req_data[63:0]``         out    Request, as on the east port
+``req_data[63:0]``         out    Request as on the east port, underlying bits [1:0] zero
 ``pos_valid``              out    A position update is valid
 ``pos_underlying[4:0]``    out    Underlying within the slice
 ``pos_delta[45:0]``        out    Net delta after the fill
@@ -450,6 +453,10 @@ Port                       Dir    Meaning
 ``pos_gamma_sat``          out    Gamma sum clipped
 ``pos_threshold[23:0]``    out    The fill's report threshold
 =========================  =====  ===================================================================
+
+The slice does not know its own index, so the top inserts it into bits [1:0]
+of the request's underlying. ``cfg_bump`` is taken with each fill, so a change
+of ``CTRL.BUMP`` applies to the fills issued after it reaches the slice.
 
 Cycle by cycle, the top's dispatch register drives ``fill_`` on the edge
 counted 1 from the fill's acceptance, together with ``cfg_epoch``, and the
