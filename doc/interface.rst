@@ -51,6 +51,7 @@ Core pipelines, queues     Emptied. Fills and requests in flight are lost.      
 SRAM contents              Cleared by the clear walk after the reset ends.              Unaffected.
 Intensity                  All rows read as zero (row flags reset).                    Unaffected.
 Counters, sequence numbers Reset to zero (FILLS, REQUOTES, REPORTS, GREEKS too).        Unaffected.
+``STATUS.SATURATED``       Unaffected.                                                  Cleared.
 ``CTRL.FILL_EN``           Cleared, and held clear until software sets it again.        Cleared.
 Other registers            Unaffected.                                                  Reset to their reset values.
 Parameter staging          Unaffected.                                                  Cleared to zero.
@@ -344,9 +345,9 @@ Fills on one underlying in consecutive cycles       Each sees every earlier fill
 Overlapping windows                                 Each fill decays and bumps after the earlier fills, in acceptance order.
 Greeks write and fill on one word                   The fill sees the write if the write was accepted in an earlier cycle than the fill;
                                                     in the same cycle the order is free.
-Parameter commit and fill                           A fill accepted after the write response (B) of the high-half write sees the new
-                                                    word; one accepted before that write's W transfer sees the old word; in between the
-                                                    order is free. Both copies always agree.
+Parameter commit and fill                           A fill accepted on a later edge than the write response (B) of the high-half write
+                                                    sees the new word; one accepted before that write's W transfer sees the old word; in
+                                                    between the order is free. Both copies always agree.
 Two AXI4-Lite writes to one register                Applied in the order of their responses. Only one write is outstanding.
 AXI4-Lite read and write to one register together   The read returns the value before or after the write; the order is free.
 Requests from different slices                      Order is free. Requests of one underlying leave in sequence order.
