@@ -1,0 +1,65 @@
+# ============================================================================
+# tools.mk
+# Tool names, options and library sets
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Tools
+# ----------------------------------------------------------------------------
+SYNTH        ?= gatesyn
+PNR          ?= laypnr
+SIM          ?= poppy
+EQUIV        ?= eqcheck
+
+THREADS      ?= 6
+
+SYNTH_SCRIPT  = tools/synth.tcl
+SYNTH_RUN     = $(SYNTH) $(SYNTH_SCRIPT)
+PNR_RUN       = $(PNR) -exit -no_splash -threads $(THREADS)
+SIM_RUN       = $(SIM) sim
+EQUIV_RUN     = $(EQUIV) --config
+
+# ----------------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------------
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+KIT_LIB_DIR   = $(PLATFORM_DIR)/lib/NLDM
+KIT_LEF_DIR   = $(PLATFORM_DIR)/lef
+
+# The first flavour gives the flops, clock buffers, ties and taps.
+VT_FLAVOURS  ?= L R SL
+CORNER_SLOW   = SS
+CORNER_FAST   = FF
+
+vt_libs = $(foreach vt,$(VT_FLAVOURS),\
+            $(KIT_LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+            $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+            $(KIT_LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+            $(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz \
+            $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib)
+
+LIBS_SLOW     = $(call vt_libs,$(CORNER_SLOW))
+LIBS_FAST     = $(call vt_libs,$(CORNER_FAST))
+
+TECH_LEF      = $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef
+CELL_LEFS     = $(foreach vt,$(VT_FLAVOURS),$(KIT_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+PRIMARY_VT    = $(firstword $(VT_FLAVOURS))
+
+# ----------------------------------------------------------------------------
+# Synthesis settings
+# ----------------------------------------------------------------------------
+# DFFHQx4 has no scan twin, and the asynchronous flop has none either, so
+# neither may be chosen before the scan swap.
+SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFASRHQN* DFFL*
+SYNTH_EFFORT  ?= high
+SYNTH_FIGURES ?= leak_price 0.15
+
+export SYNTH_THREADS   = $(THREADS)
+export SYNTH_DONT_USE
+export SYNTH_EFFORT
+export SYNTH_FIGURES
+export SYNTH_LEFS      = $(TECH_LEF) $(CELL_LEFS)
+export SYNTH_TIE_HIGH  = TIEHIx1_ASAP7_75t_$(PRIMARY_VT) H
+export SYNTH_TIE_LOW   = TIELOx1_ASAP7_75t_$(PRIMARY_VT) L
+export SYNTH_SDC_DIR   = /opt/signoff
