@@ -158,6 +158,19 @@ Ports                    Input     Output   Source
 ``hr_tready``            256 ps             Own: the same distance as the report data
 =======================  ========  =======  =================================================
 
+In shift mode every port has 2 ns of the 10 ns scan period each way, and in
+functional mode the scan data pins keep the south edge's 320 ps.
+
+Every slice port is registered inside the slice, and the top drives and
+receives each one from a flip-flop across the band, so each path between the
+levels is one flop-to-flop hop. The top takes 440 ps of the period for its
+clock-to-output (60 to 90 ps) and up to about 350 ps of buffered wire across
+the band. The slice keeps 200 ps for its own register's setup or
+clock-to-output, the 19 ps uncertainty and up to about 60 um of wire with one
+buffer. The slice's input and output delays are therefore 440 ps, with a
+minimum of 0 that leaves the top's clock-to-output as margin for skew between
+the two trees.
+
 The budget of ``rq_tready`` leaves 205 ps after the derated launch, so ready
 updates only the output buffer's read pointer and two valid bits. The request
 data leaves through a multiplexer selected by the registered pointer, with no

@@ -7,8 +7,8 @@ design  = "designs/hda_slice.json"
 patience = 2
 
 [files]
-synth = "build/flow/synth/hda_slice/synth.v"
-def   = "build/flow/slice/final.def"
+synth = "build/flow/synth/hda_slice/hda_slice.v"
+def   = "build/flow/slice/6_place.def"
 gds   = "build/flow/slice/final.gds"
 
 # ----------------------------------------------------------------------------
@@ -45,3 +45,35 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped and chains stitched after placement"
+
+# ----------------------------------------------------------------------------
+# Port budgets of the project's own, from the top floorplan
+# ----------------------------------------------------------------------------
+# Every slice port is registered inside the slice, and the top drives and
+# receives it from a flop across the band: the top takes 440 ps of the
+# period for its clock-to-output and the band wire, the slice keeps 200 ps.
+[[timing.port]]
+name     = ["rst_n", "fill_*", "prm_word", "gwr_*", "cfg_*", "scan_in"]
+modes    = ["func"]
+input_ns = [0.0, 0.440]
+
+[[timing.port]]
+name      = ["req_*", "pos_*", "scan_out"]
+modes     = ["func"]
+output_ns = [0.0, 0.440]
+
+# Shift mode gives every port a fifth of the scan period
+[[timing.port]]
+name     = ["rst_n", "fill_*", "prm_word", "gwr_*", "cfg_*", "scan_in"]
+modes    = ["shift"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name      = ["req_*", "pos_*", "scan_out"]
+modes     = ["shift"]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0

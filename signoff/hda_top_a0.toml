@@ -10,8 +10,8 @@ patience = 3
 related_clocks = [["clk", "axil_clk"]]
 
 [files]
-synth = "build/flow/synth/hda_top/synth.v"
-def   = "build/flow/top/a0/final.def"
+synth = "build/flow/synth/hda_top/hda_top.v"
+def   = "build/flow/top/a0/4_place.def"
 gds   = "build/flow/top/a0/final.gds"
 
 # ----------------------------------------------------------------------------
@@ -67,3 +67,32 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped and chains stitched after placement"
+
+# ----------------------------------------------------------------------------
+# Port budgets of the project's own
+# ----------------------------------------------------------------------------
+# Ready back to a gateway is sampled with the data it paces
+[[timing.port]]
+name      = ["fill0_tready", "fill1_tready"]
+modes     = ["func"]
+output_ns = [0.0, 0.288]
+
+# Ready from the hedger crosses the same distance as the report data
+[[timing.port]]
+name     = ["hr_tready"]
+modes    = ["func"]
+input_ns = [0.0, 0.256]
+
+# Scan data pins keep the south edge's budget in functional mode
+[[timing.port]]
+name      = ["scan_in", "scan_out"]
+modes     = ["func"]
+input_ns  = [0.0, 0.320]
+output_ns = [0.0, 0.320]
+
+# Shift mode gives every port a fifth of the scan period
+[[timing.port]]
+name      = ["scan_in", "scan_out", "fill*", "rq_*", "gw_*", "hr_*", "s_axil_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]

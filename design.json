@@ -1,0 +1,100 @@
+{
+  "top": "hda_top",
+  "files": [
+    "rtl/lib/hda_clock_gate.v",
+    "rtl/lib/hda_clock_mux.v",
+    "rtl/lib/hda_ram_128x64.v",
+    "rtl/lib/hda_ram_256x128.v",
+    "rtl/lib/hda_reset_sync.v",
+    "rtl/lib/hda_rf_128x64.v",
+    "rtl/lib/hda_rf_32x46.v",
+    "rtl/slice/hda_slice.v",
+    "rtl/slice/hda_slice_accum.v",
+    "rtl/slice/hda_slice_control.v",
+    "rtl/slice/hda_slice_greeks.v",
+    "rtl/slice/hda_slice_input.v",
+    "rtl/slice/hda_slice_intensity.v",
+    "rtl/slice/hda_slice_lane.v",
+    "rtl/slice/hda_slice_lanes.v",
+    "rtl/slice/hda_slice_packer.v",
+    "rtl/slice/hda_slice_pipeline.v",
+    "rtl/slice/hda_slice_position.v",
+    "rtl/slice/hda_slice_product.v",
+    "rtl/slice/hda_slice_window.v",
+    "rtl/top/hda_top.v",
+    "rtl/top/hda_top_axil.v",
+    "rtl/top/hda_top_clear.v",
+    "rtl/top/hda_top_counters.v",
+    "rtl/top/hda_top_dispatch.v",
+    "rtl/top/hda_top_epoch.v",
+    "rtl/top/hda_top_fifo.v",
+    "rtl/top/hda_top_fill_queue.v",
+    "rtl/top/hda_top_greeks.v",
+    "rtl/top/hda_top_hedge.v",
+    "rtl/top/hda_top_hedge_lane.v",
+    "rtl/top/hda_top_ingress.v",
+    "rtl/top/hda_top_param.v",
+    "rtl/top/hda_top_param_copy.v",
+    "rtl/top/hda_top_requote.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.64,
+      "target_ns": 0.64
+    },
+    {
+      "port": "s_axil_aclk",
+      "period_ns": 1.28,
+      "target_ns": 1.28
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "s_axil_aresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "hda_tb",
+    "files": [
+      "tb/hda_bench_pkg.sv",
+      "tb/hda_model.sv",
+      "tb/hda_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/hda_model.sv",
+  "macros": [
+    "hda_slice",
+    "fakeram_256x128",
+    "fakeregfile_128x64",
+    "fakeregfile_32x46",
+    "fakeram7_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/top.mk",
+    "sdc": [
+      "constraints/hda_top.func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
