@@ -73,7 +73,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=ladder_ends",
+      "+test=same_underlying",
+      "+test=forwarding",
+      "+test=epochs",
+      "+test=backpressure",
+      "+test=limits",
+      "+test=params",
+      "+test=resets",
+      "+test=axil_reset",
+      "+test=reset_min",
+      "+test=xfer_reset"
     ]
   },
   "spec": "doc/interface.rst",

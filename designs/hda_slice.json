@@ -62,7 +62,18 @@
     "seconds": 40,
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=ladder_ends",
+      "+test=same_underlying",
+      "+test=forwarding",
+      "+test=epochs",
+      "+test=backpressure",
+      "+test=limits",
+      "+test=params",
+      "+test=resets",
+      "+test=axil_reset",
+      "+test=reset_min",
+      "+test=xfer_reset"
     ]
   },
   "spec": "doc/interface.rst",

@@ -59,8 +59,11 @@ AXI4-Lite port             Not ready until the clear walk has ended.            
 Fill and Greeks ports      Not ready until the clear walk has ended.                    Fill ports not ready (FILL_EN is clear). Greeks port unaffected.
 =========================  ===========================================================  ===========================================================
 
-A reset of either domain during an AXI4-Lite transaction drops that
-transaction without a response. Software must issue it again after the
+Every port is not ready from the 8th core cycle after ``rst_n`` falls at the
+pin, and the AXI4-Lite port and the fill ports from the 12th core cycle after
+``s_axil_aresetn`` falls. A reset of either domain during an AXI4-Lite
+transaction drops that transaction without a response, and a dropped write
+may or may not have taken effect. Software must issue it again after the
 reset. A parameter commit is atomic: after a reset of either domain, both
 parameter copies hold either the old or the new word of an underlying, never
 a mix of them.
@@ -309,7 +312,7 @@ after the fill, and with the parameter word of the fill's underlying:
 
     heat(s)  = |g(s)| * v(s)
     tilt(s)  = |d(s)| if d(s) and D are both non-zero and of one sign, else 0
-    m(s)     = min(255, base_width + (heat(s) * heat_gain) >> 16 + (tilt(s) * tilt_gain) >> 12)
+    m(s)     = min(255, base_width + ((heat(s) * heat_gain) >> 16) + ((tilt(s) * tilt_gain) >> 12))
     act(s)   = 2 if m(s) >= pull_level, else 1 if m(s) >= widen_level, else 0
 
 D is the net delta after this fill. ``max_width`` is the largest m(s) of the
@@ -343,8 +346,9 @@ Case                                                Outcome
 Two fills on one underlying in one cycle            ``fill0``'s fill is applied first. Both go to one slice in that order.
 Fills on one underlying in consecutive cycles       Each sees every earlier fill's position and intensity. No stall.
 Overlapping windows                                 Each fill decays and bumps after the earlier fills, in acceptance order.
-Greeks write and fill on one word                   The fill sees the write if the write was accepted in an earlier cycle than the fill;
-                                                    in the same cycle the order is free.
+Greeks write and fill on one word                   The fill sees the write if the write was accepted in an earlier cycle than the fill.
+                                                    A write accepted in the same or a later cycle may still overtake the fill while the
+                                                    fill waits for its slice, so the order is then free.
 Parameter commit and fill                           A fill accepted on a later edge than the write response (B) of the high-half write
                                                     sees the new word; one accepted before that write's W transfer sees the old word; in
                                                     between the order is free. Both copies always agree.
@@ -385,7 +389,9 @@ Registers
 
 The registers are listed below. Offsets are byte addresses. Every access is a
 full 32-bit word; ``s_axil_wstrb`` selects the bytes written. Unlisted
-addresses read as zero and ignore writes. Every response is OKAY (0).
+addresses and reserved bits read as zero and ignore writes. The fill ports
+close within 4 core cycles after the response to a write that clears
+``CTRL.FILL_EN``. Every response is OKAY (0).
 
 =============  ===============  ======  ===========  ==============================================================
 Offset         Name             Access  Reset        Fields
