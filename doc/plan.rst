@@ -228,13 +228,18 @@ by one plain channel of at most 12 um, which carries the south pins' routes up
 to the band. The band holds the west ingress and dispatch with the parameter
 SRAMs, the Greeks router and register block in the middle, and the requote
 merge with its output buffer at the east end. In A0 a north strip of 6% of
-the die height holds the hedge monitor, its four banks and the report
-register, under the north pins. West and east pins lie at the ends of the
+the die height holds the report side of the hedge monitor (its report queues,
+select and report register) under the north pins. The monitor's lanes and its
+four last-reported banks sit at the centre of the band in both revisions,
+because each bank's write enable comes combinationally from its lane's
+decision, and a lane split from its bank across a slice row missed the clock
+by far (see runs/). West and east pins lie at the ends of the
 band, clear of the strip. South pins sit around the channel and in front of
 the south slices, and north pins along the north edge over the columns.
 
 B0 removes the north strip. The die keeps its width, its south, west and east
-pins and its slice positions. The hedge monitor moves into the band, and the
+pins and its slice positions. The report side of the hedge monitor moves into
+the band, and the
 north pins keep their order and x offsets on the lowered edge. The band is
 sized in A0 so that B0 holds all top logic at no more than 70% utilization.
 

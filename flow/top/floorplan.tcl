@@ -1,0 +1,280 @@
+# ============================================================================
+# floorplan.tcl
+# Top-level outline, slice array and band
+# ============================================================================
+
+source [file join [file dirname [info script]] load.tcl]
+
+proc snap {value step} { return [expr {round($value / $step) * $step}] }
+proc snap_down {value step} { return [expr {floor($value / $step + 1e-6) * $step}] }
+proc master_size {name} {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} {
+    error "no abstract for $name"
+  }
+  return [list [um [$master getWidth]] [um [$master getHeight]]]
+}
+proc instances_of {name} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] eq $name} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+# ----------------------------------------------------------------------------
+# Measured content
+# ----------------------------------------------------------------------------
+lassign [master_size $slice_cell] slice_w slice_h
+lassign [master_size $param_cell] param_w param_h
+lassign [master_size $bank_cell] bank_w bank_h
+
+set slices [instances_of $slice_cell]
+set params [instances_of $param_cell]
+set banks  [instances_of $bank_cell]
+if {[llength $slices] != 4 || [llength $params] != 2 || [llength $banks] != 4} {
+  error "expected 4 slices, 2 parameter tables and 4 banks, found\
+    [llength $slices], [llength $params] and [llength $banks]"
+}
+
+# Flops still to be swapped count at their scan size.
+lassign [master_size SDFHx1_ASAP7_75t_R] scan_w
+lassign [master_size DFFHQNx1_ASAP7_75t_R] flop_w
+lassign [master_size $tap_cell] tap_w
+set cell_area 0.0
+set flops 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[string match DFFH* [$master getName]]} {
+    incr flops
+  }
+}
+set scan_area  [expr {$flops * ($scan_w - $flop_w) * $grid_y}]
+set macro_area [expr {2 * $param_w * $param_h + 4 * $bank_w * $bank_h}]
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+# Width follows from the slice columns, height from the aspect ratio, and the
+# band takes what is left. Side margins are added only when B0 would exceed
+# its utilization limit or the band would not hold the parameter tables.
+set channel  [snap_down $channel_max $grid_x]
+set band_min [expr {$param_h + 2 * $row_halo}]
+set margin  0.0
+while {1} {
+  set die_w     [expr {2 * $slice_w + $channel + 2 * $margin}]
+  set a0_h      [snap [expr {$die_w / $aspect_ratio}] $grid_y]
+  set strip_h   [snap [expr {$strip_fraction * $a0_h}] $grid_y]
+  set b0_h      [snap_down [expr {$a0_h - $strip_h}] $grid_y]
+  set band_h    [expr {$b0_h - 2 * $slice_h}]
+  set top_area  [expr {$die_w * $b0_h - 4 * $slice_w * $slice_h - 2 * $channel * $slice_h}]
+  set taps_area [expr {$top_area * $tap_w / $tap_distance}]
+  set b0_util   [expr {($cell_area + $scan_area + $taps_area + $macro_area) / $top_area}]
+  if {$band_h >= $band_min && $b0_util <= $band_util_max} {
+    break
+  }
+  set margin [expr {$margin + $grid_x}]
+}
+set a0_h [expr {$b0_h + $strip_h}]
+set die_h [expr {$revision eq "a0" ? $a0_h : $b0_h}]
+
+set band_lo  $slice_h
+set band_hi  [expr {$slice_h + $band_h}]
+set strip_lo [expr {2 * $slice_h + $band_h}]
+set center_x [expr {$die_w / 2.0}]
+
+initialize_floorplan -site $site \
+  -die_area  [list 0 0 $die_w $die_h] \
+  -core_area [list 0 0 $die_w $die_h]
+source $platform/openRoad/make_tracks.tcl
+
+# ----------------------------------------------------------------------------
+# Slice array
+# ----------------------------------------------------------------------------
+# Slice k sits in column k mod 2 and row k div 2. The south row is R0 and the
+# north row MX, so the pin edge of every slice faces the band.
+foreach inst $slices index {0 1 2 3} orient $slice_orients {
+  set column [expr {$index % 2}]
+  set row    [expr {$index / 2}]
+  set x [expr {$margin + $column * ($slice_w + $channel)}]
+  set y [expr {$row == 0 ? 0.0 : $band_hi}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+}
+
+# ----------------------------------------------------------------------------
+# Parameter tables
+# ----------------------------------------------------------------------------
+# The two copies face each other across the lookup logic at the west end.
+set param_y [snap [expr {$band_lo + ($band_h - $param_h) / 2.0}] 0.048]
+set x [snap [expr {$margin + $ingress_depth}] $grid_x]
+foreach inst $params orient $param_orients {
+  place_macro -macro_name [$inst getName] -location [list $x $param_y] \
+    -orientation $orient -exact
+  set x [snap [expr {$x + $param_w + $lookup_gap}] $grid_x]
+}
+
+# ----------------------------------------------------------------------------
+# Last-reported banks
+# ----------------------------------------------------------------------------
+# Two banks on each side of the centre line, pins turned to the monitor lanes
+# between them. The lanes write a bank in the cycle that they decide, so the
+# banks stay with them in the band in both revisions.
+set bank_y [snap [expr {$band_lo + ($band_h - $bank_h) / 2.0}] 0.048]
+set half_gap [expr {$monitor_gap / 2.0}]
+set bank_x [list \
+  [expr {$center_x - $half_gap - 2 * $bank_w - $bank_pin_gap}] \
+  [expr {$center_x - $half_gap - $bank_w}] \
+  [expr {$center_x + $half_gap}] \
+  [expr {$center_x + $half_gap + $bank_w + $bank_pin_gap}]]
+foreach inst $banks x $bank_x orient $bank_orients {
+  place_macro -macro_name [$inst getName] -location [list [snap $x $grid_x] $bank_y] \
+    -orientation $orient -exact
+}
+
+# ----------------------------------------------------------------------------
+# Strip fence
+# ----------------------------------------------------------------------------
+if {$revision eq "a0"} {
+  # Registers keep their hierarchical names, gates do not. Each gate goes
+  # with the nearest named cells, counted in nets of modest fanout, and a gate
+  # equally near to the strip's logic and to other logic stays in the band.
+  set owner [dict create]
+  set frontier {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} {
+      continue
+    }
+    set name [$inst getName]
+    if {[string match u_* $name]} {
+      set inside 0
+      foreach pattern $strip_patterns {
+        if {[string match $pattern $name]} {
+          set inside 1
+          break
+        }
+      }
+      dict set owner $name $inside
+      lappend frontier $inst
+    }
+  }
+  while {[llength $frontier] > 0} {
+    set reached [dict create]
+    foreach inst $frontier {
+      set inside [dict get $owner [$inst getName]]
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 16} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set gate [$other getInst]
+          set name [$gate getName]
+          if {[dict exists $owner $name] || [[$gate getMaster] isBlock]} {
+            continue
+          }
+          if {![dict exists $reached $name]} {
+            dict set reached $name [list $gate $inside]
+          } elseif {!$inside} {
+            dict set reached $name [list $gate 0]
+          }
+        }
+      }
+    }
+    set frontier {}
+    dict for {name entry} $reached {
+      lassign $entry gate inside
+      dict set owner $name $inside
+      lappend frontier $gate
+    }
+  }
+
+  # The fence is centred under the north pins and only as wide as the report
+  # side needs at the strip density, so that its select lines stay short.
+  set fenced {}
+  set fenced_area 0.0
+  dict for {name inside} $owner {
+    if {$inside} {
+      set inst [$block findInst $name]
+      set master [$inst getMaster]
+      lappend fenced $inst
+      set fenced_area [expr {$fenced_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+      if {[string match DFFH* [$master getName]]} {
+        set fenced_area [expr {$fenced_area + ($scan_w - $flop_w) * $grid_y}]
+      }
+    }
+  }
+  if {[llength $fenced] == 0} {
+    error "no cell matches the strip patterns, the strip would stay empty"
+  }
+  set fence_w [expr {min($die_w, $fenced_area / ($strip_density * ($strip_h - $row_halo)))}]
+  set fence_x [snap [expr {$center_x - $fence_w / 2.0}] $grid_x]
+  set region [odb::dbRegion_create $block report_strip]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region [dbu $fence_x] [dbu $strip_lo] [dbu [expr {$fence_x + $fence_w}]] [dbu $die_h]
+  set group [odb::dbGroup_create $region report_strip]
+  foreach inst $fenced {
+    $group addInst $inst
+  }
+
+  # The strip beside the fence keeps no rows, because other logic placed there
+  # would cross the north slices twice.
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[um [$box yMin]] < $strip_lo - 1e-3} {
+      continue
+    }
+    set row_site [$row getSite]
+    set site_w [um [$row_site getWidth]]
+    set first [expr {int(ceil($fence_x / $site_w - 1e-6))}]
+    set count [expr {int(floor(($fence_x + $fence_w) / $site_w + 1e-6)) - $first}]
+    set name   [$row getName]
+    set orient [$row getOrient]
+    set y      [$box yMin]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block $name $row_site [dbu [expr {$first * $site_w}]] $y $orient HORIZONTAL \
+      $count [$row_site getWidth]
+  }
+  puts [format "Strip fence: %d cells of the report side, %.0f um2 in %.1f um of the strip" \
+    [llength $fenced] $fenced_area $fence_w]
+}
+
+# ----------------------------------------------------------------------------
+# Rows and taps
+# ----------------------------------------------------------------------------
+# The channel is narrower than a row that can hold taps, so it loses its rows
+# and stays a routing channel.
+tapcell -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -distance $tap_distance \
+  -halo_width_x $row_halo -halo_width_y $row_halo \
+  -row_min_width $row_min_width
+
+# Flops are swapped for scan flops here, once the rows exist.
+if {[info exists ::env(SCAN_SWAP_TCL)] && $::env(SCAN_SWAP_TCL) ne ""} {
+  source $::env(SCAN_SWAP_TCL)
+}
+
+# ----------------------------------------------------------------------------
+# Record
+# ----------------------------------------------------------------------------
+set report [open $results/floorplan.rpt w]
+puts $report [format "%-16s %s" revision $revision]
+foreach {name value} [list \
+    slice_w $slice_w slice_h $slice_h channel $channel margin $margin \
+    die_w $die_w die_h $die_h a0_h $a0_h b0_h $b0_h strip_h $strip_h \
+    band_lo $band_lo band_hi $band_hi band_h $band_h \
+    cell_area $cell_area scan_area $scan_area macro_area $macro_area \
+    top_area $top_area b0_util $b0_util] {
+  puts $report [format "%-16s %.3f" $name $value]
+}
+close $report
+puts "Outline $revision: [format %.3f $die_w] x [format %.3f $die_h] um,\
+  band [format %.2f $band_h] um, B0 top utilization [format %.1f [expr {100 * $b0_util}]]%"
+
+write_stage 1_floorplan

@@ -1,0 +1,37 @@
+# ============================================================================
+# load.tcl
+# Libraries, constraints and the previous stage
+# ============================================================================
+
+source [file join [file dirname [info script]] settings.tcl]
+
+foreach lib $lib_files {
+  read_liberty $lib
+}
+
+if {[info exists stage_input]} {
+  read_db $results/$stage_input.odb
+} else {
+  foreach lef $lef_files {
+    read_lef $lef
+  }
+  read_verilog $netlist
+  link_design hda_top
+}
+
+read_sdc $sdc_file
+source $platform/setRC.tcl
+set_layer_rc -layer M8 -resistance $m8_resistance
+set_layer_rc -layer M9 -resistance $m9_resistance
+set_dont_use $dont_use_cells
+set_thread_count $threads
+
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+proc um {dbu} { return [ord::dbu_to_microns $dbu] }
+proc dbu {um} { return [ord::microns_to_dbu $um] }
+
+proc write_stage {name} {
+  write_db  $::results/$name.odb
+  write_def $::results/$name.def
+}

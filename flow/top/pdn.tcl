@@ -1,0 +1,74 @@
+# ============================================================================
+# pdn.tcl
+# Top power grid from the rows to the bumps
+# ============================================================================
+
+set stage_input 1_floorplan
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] bumps.tcl]
+
+set die   [$block getDieArea]
+set die_w [um [$die dx]]
+set die_h [um [$die dy]]
+
+# ----------------------------------------------------------------------------
+# Supply nets
+# ----------------------------------------------------------------------------
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ----------------------------------------------------------------------------
+# Core grid
+# ----------------------------------------------------------------------------
+define_pdn_grid -name core -voltage_domains CORE -starts_with POWER -pins M9
+
+# The first M5 strap stands 2 um in, because the via stacks of a strap at the
+# die edge would touch the west pins on M4.
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 11.88 -offset 2.0
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 12.0  -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width $m7_width \
+  -spacing [expr {$m7_pitch / 2.0 - $m7_width}] -pitch $m7_pitch -offset 1.0
+add_pdn_stripe -grid core -layer M8 -width $m8_width \
+  -spacing [expr {$m8_pitch / 2.0 - $m8_width}] -pitch $m8_pitch -offset 2.0
+
+# M9 straps run only under the bump columns, several under each pad. Column
+# k of the lattice carries VDD when k is even, so each strap position of the
+# first column repeats for both rails at the bump pitch.
+set first_column [lindex [bump_lattice $die_w] 0]
+foreach offset [strap_offsets] {
+  add_pdn_stripe -grid core -layer M9 -width $m9_width \
+    -spacing [expr {$bump_pitch / 2.0 - $m9_width}] -pitch $bump_pitch \
+    -offset [expr {$first_column + $offset}] -starts_with POWER
+}
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $v6_cut_pitch
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $v8_cut_pitch
+
+# ----------------------------------------------------------------------------
+# Slices
+# ----------------------------------------------------------------------------
+# The slices bring their supply on M6 and take it from the M7 straps above.
+define_pdn_grid -name slices -macro -cells $slice_cell -grid_over_boundary -halo 0
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch $v6_cut_pitch
+
+# ----------------------------------------------------------------------------
+# Memories
+# ----------------------------------------------------------------------------
+# Their supply pins are M4 rails, joined by M5 straps clear of the pin edge.
+define_pdn_grid -name memories -macro -cells [list $param_cell $bank_cell] \
+  -grid_over_boundary -halo 0
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.6 -pitch 1.44 -offset 0.7
+add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
+
+pdngen -failed_via_report $results/2_pdn_vias.rpt
+
+write_stage 2_pdn

@@ -1,0 +1,151 @@
+# ============================================================================
+# settings.tcl
+# Top-level plan figures and flow settings
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+# The make include passes the inputs, and the floorplan check runs without
+# most of them.
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+set revision   [string tolower [setting REVISION a0]]
+set platform   [setting PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7]
+set netlist    [setting TOP_NETLIST build/flow/synth/hda_top/hda_top.v]
+set sdc_file   [setting TOP_SDC constraints/hda_top.func.sdc]
+set slice_lef  [setting SLICE_LEF build/flow/slice/hda_slice.lef]
+set slice_lib  [setting SLICE_LIB ""]
+set results    [setting TOP_RESULTS build/flow/top/$revision]
+set threads    [setting THREADS 4]
+
+if {$revision ni {a0 b0}} {
+  error "REVISION must be a0 or b0, not $revision"
+}
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+set aspect_ratio    1.05
+set strip_fraction  0.06
+set channel_max     12.0
+set band_util_max   0.70
+set grid_y          0.27
+
+# Macro x positions step by 0.432 um, the least multiple of the site width
+# and the M3 and M5 pitches, so that slice pins land on the top's tracks.
+set grid_x          0.432
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+set slice_cell      hda_slice
+set param_cell      fakeram7_128x64
+set bank_cell       fakeregfile_32x46
+set row_halo        2.16
+set slice_orients   {R0 R0 MX MX}
+set param_orients   {MY R0}
+set bank_orients    {MY MY R0 R0}
+set ingress_depth   24.0
+set lookup_gap      12.96
+set bank_pin_gap    4.32
+set monitor_gap     21.6
+
+# Report side of the hedge monitor, fenced into the A0 strip under the north
+# pins. The lanes stay beside their banks in the band.
+set strip_density   0.75
+set strip_patterns {
+  u_hedge.g_slice*.u_queue.*
+  u_hedge.report_*
+  u_hedge.following_sequence*
+  u_hedge.turn*
+  u_hedge.hr_tvalid*
+  u_hedge.return_sent*
+  u_hedge.sent_report*
+  u_hedge.u_report_gate.*
+}
+
+# ----------------------------------------------------------------------------
+# Rows and taps
+# ----------------------------------------------------------------------------
+set site            asap7sc7p5t
+set tap_cell        TAPCELL_ASAP7_75t_[setting TOP_PRIMARY_VT R]
+set tap_distance    25
+set row_min_width   14.0
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set bump_pitch       50.0
+set bump_size        16.0
+set m9_straps        4
+set m9_width         1.6
+set m9_step          4.0
+set m8_width         1.6
+set m8_pitch         12.5
+set m7_width         0.544
+set m7_pitch         10.8
+set v6_cut_pitch     0.078
+set v8_cut_pitch     0.114
+set m8_resistance    8.4e-3
+set m9_resistance    8.9e-3
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+set side_layer_h     M4
+set side_layer_v     M7
+set pin_depth        0.384
+set side_step        2
+set south_step       4
+set north_step       4
+set strap_clearance  0.1
+
+set west_pins        {fill0_* fill1_*}
+set east_pins        {rq_*}
+set south_west_pins  {gw_*}
+set south_mid_pins   {clk rst_n s_axil_aclk s_axil_aresetn scan_clk scan_mode scan_en scan_in* scan_out*}
+set south_east_pins  {s_axil_*}
+set north_pins       {hr_*}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set min_layer        M2
+set max_layer        M7
+set place_density    0.62
+set place_pad        1
+set repair_rounds    3
+set dont_use_cells   {*x1p*_ASAP7* *xp*_ASAP7* SDFL* DFFHQx4* DFFASRHQN* DFFL* ICG*}
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+set lib_dir $platform/lib/NLDM
+set lef_files [list \
+  $platform/lef/asap7_tech_1x_201209.lef \
+  $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $platform/lef/$param_cell.lef \
+  $platform/lef/$bank_cell.lef \
+  $slice_lef]
+
+set lib_files {}
+foreach vt {RVT LVT SLVT} {
+  lappend lib_files \
+    $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib \
+    $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+}
+lappend lib_files $lib_dir/$param_cell.lib $lib_dir/$bank_cell.lib
+if {$slice_lib ne ""} {
+  lappend lib_files $slice_lib
+}
