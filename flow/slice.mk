@@ -90,3 +90,12 @@ $(SLICE_DIR)/6_place.def: $(SLICE_DIR)/6_place.odb
 
 slice-clean:
 	rm -rf $(SLICE_SYNTH_DIR) $(SLICE_DIR)
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+$(SLICE_DIR)/hda_slice.png: $(SLICE_DIR)/6_place.def
+	$(slice_env) PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash flow/slice/picture.tcl > $(SLICE_DIR)/picture.log 2>&1
+
+slice-picture: $(SLICE_DIR)/hda_slice.png
