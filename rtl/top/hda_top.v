@@ -57,9 +57,12 @@ module hda_top (
     output wire [127:0] hr_tdata
 );
 
-    // Result queue depths, one entry for each cycle of the credit loop
+    // Result queue depths, one entry for each cycle of the credit loop. A
+    // reported fill holds its hedge credit for 15 cycles, from issue to the
+    // credit return after the north register takes it, and one more entry
+    // covers a report that waits one cycle for another slice's.
     localparam integer REQUOTE_DEPTH = 12;
-    localparam integer HEDGE_DEPTH   = 14;
+    localparam integer HEDGE_DEPTH   = 16;
 
     // ========================================================================
     // Clocks and resets

@@ -41,8 +41,8 @@ module hda_top_dispatch #(
     localparam [1:0] FROM_FIRST  = 2'd1;
     localparam [1:0] FROM_SECOND = 2'd2;
 
-    localparam [3:0] REQUOTE_FULL = REQUOTE_CREDITS[3:0];
-    localparam [3:0] HEDGE_FULL   = HEDGE_CREDITS[3:0];
+    localparam [4:0] REQUOTE_FULL = REQUOTE_CREDITS[4:0];
+    localparam [4:0] HEDGE_FULL   = HEDGE_CREDITS[4:0];
 
     // ------------------------------------------------------------------------
     // Sequence numbers
@@ -117,7 +117,9 @@ module hda_top_dispatch #(
     // ------------------------------------------------------------------------
     // Slices
     // ------------------------------------------------------------------------
-    wire [11:0] count_next;
+    wire [2:0] in_flight = {2'b00, fill0_tready} + {2'b00, fill1_tready};
+    wire [3:0] fits_first;
+    wire [3:0] fits_second;
 
     genvar k;
     generate
@@ -128,9 +130,9 @@ module hda_top_dispatch #(
             wire        for_second = ingress_valid[1] && (slice_second == SLICE);
             wire        greeks     = greeks_valid && (greeks_slice == SLICE);
 
-            reg  [3:0]  requote_credit;
-            reg  [3:0]  hedge_credit;
-            wire        credit     = (requote_credit != 4'd0) && (hedge_credit != 4'd0);
+            reg  [4:0]  requote_credit;
+            reg  [4:0]  hedge_credit;
+            reg         credit;
 
             wire        queued;
             wire [1:0]  head_entry;
@@ -189,16 +191,30 @@ module hda_top_dispatch #(
                 .param_read_data  (queued_param)
             );
 
-            assign count_next[k*3 +: 3] = count + {2'b00, push_first[k]} + {2'b00, push_second[k]} - {2'b00, pop};
+            // Queue room
+            // Every arriving fill that is not issued stays in the queue, so
+            // the count after this edge is the count plus arrivals less one
+            // issue. Both outcomes are compared ahead of the late issue.
+            wire [3:0] held = {1'b0, count} + {3'd0, for_first} + {3'd0, for_second} + {1'b0, in_flight};
+
+            assign fits_first[k]  = issue ? (held <= 4'd4) : (held <= 4'd3);
+            assign fits_second[k] = issue ? (held <= 4'd3) : (held <= 4'd2);
 
             // Credits
+            // The nonzero flag is kept in its own register to take the
+            // counters off the issue path.
+            wire [4:0] requote_following = requote_credit - {4'd0, issue} + {4'd0, requote_return[k]};
+            wire [4:0] hedge_following   = hedge_credit - {4'd0, issue} + {4'd0, hedge_return_quiet[k]} + {4'd0, hedge_return_sent[k]};
+
             always @(posedge clk) begin
                 if (!rst_n) begin
                     requote_credit <= REQUOTE_FULL;
                     hedge_credit   <= HEDGE_FULL;
+                    credit         <= 1'b1;
                 end else begin
-                    requote_credit <= requote_credit - {3'd0, issue} + {3'd0, requote_return[k]};
-                    hedge_credit   <= hedge_credit - {3'd0, issue} + {3'd0, hedge_return_quiet[k]} + {3'd0, hedge_return_sent[k]};
+                    requote_credit <= requote_following;
+                    hedge_credit   <= hedge_following;
+                    credit         <= (requote_following != 5'd0) && (hedge_following != 5'd0);
                 end
             end
 
@@ -243,19 +259,8 @@ module hda_top_dispatch #(
     // ------------------------------------------------------------------------
     // Ready cannot see which slice the next fill takes, so every queue must
     // hold the fills that may be accepted on the next two edges.
-    wire [2:0] in_flight = {2'b00, fill0_tready} + {2'b00, fill1_tready};
-    wire [3:0] fits_first;
-    wire [3:0] fits_second;
     wire       room_first  = &fits_first;
     wire       room_second = &fits_second;
-
-    generate
-        for (k = 0; k < 4; k = k + 1) begin : g_room
-            wire [3:0] held = {1'b0, count_next[k*3 +: 3]} + {1'b0, in_flight};
-            assign fits_first[k]  = (held + 4'd1 <= 4'd4);
-            assign fits_second[k] = (held + {3'd0, room_first} + 4'd1 <= 4'd4);
-        end
-    endgenerate
 
     always @(posedge clk) begin
         if (!rst_n) begin

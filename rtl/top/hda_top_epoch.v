@@ -12,7 +12,7 @@ module hda_top_epoch (
     output reg  [8:0]  epoch_issue
 );
 
-    reg        enabled;
+    reg        started;
     reg        armed;
     reg [15:0] length;
     reg [15:0] cycle;
@@ -21,9 +21,11 @@ module hda_top_epoch (
     // ------------------------------------------------------------------------
     // Restart
     // ------------------------------------------------------------------------
-    // Setting FILL_EN arms a restart. Cycle 0 of epoch 0 is then the first
-    // cycle with a fill ready high, and the length is sampled until then.
-    wire restart = fill_enable && !enabled;
+    // Only the first FILL_EN after a core reset arms a restart, because an
+    // AXI4-Lite reset clears FILL_EN and the epochs must run on through it.
+    // Cycle 0 of epoch 0 is then the first cycle with a fill ready high, and
+    // the length is sampled until then.
+    wire restart = fill_enable && !started;
 
     // A length of 0 counts as 1
     wire [15:0] cycle_following = cycle + 16'd1;
@@ -32,14 +34,14 @@ module hda_top_epoch (
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            enabled    <= 1'b0;
+            started    <= 1'b0;
             armed      <= 1'b1;
             length     <= 16'd0;
             cycle      <= 16'd0;
             epoch      <= 9'd0;
         end else begin
-            enabled <= fill_enable;
             if (restart) begin
+                started <= 1'b1;
                 armed <= 1'b1;
                 cycle <= 16'd0;
                 epoch <= 9'd0;

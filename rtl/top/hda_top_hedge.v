@@ -83,23 +83,33 @@ module hda_top_hedge #(
     // ------------------------------------------------------------------------
     // Report select
     // ------------------------------------------------------------------------
-    reg  [1:0] turn;
-    reg  [1:0] chosen;
-    reg  [1:0] candidate;
-    reg        found;
-    integer    step;
+    // Round robin with a one-hot turn, so that the grant is two gate levels
+    // from registers and only the wide data mux follows it.
+    reg  [3:0] turn;
+    wire [3:0] grant;
 
-    always @* begin
-        found  = 1'b0;
-        chosen = turn;
-        for (step = 0; step < 4; step = step + 1) begin
-            candidate = turn + step[1:0];
-            if (!found && head_valid[candidate]) begin
-                found  = 1'b1;
-                chosen = candidate;
-            end
+    genvar g;
+    generate
+        for (g = 0; g < 4; g = g + 1) begin : g_grant
+            localparam integer BEFORE1 = (g + 3) % 4;
+            localparam integer BEFORE2 = (g + 2) % 4;
+            localparam integer BEFORE3 = (g + 1) % 4;
+
+            assign grant[g] = head_valid[g] && (turn[g] ||
+                              (turn[BEFORE1] && !head_valid[BEFORE1]) ||
+                              (turn[BEFORE2] && !head_valid[BEFORE2] && !head_valid[BEFORE1]) ||
+                              (turn[BEFORE3] && !head_valid[BEFORE3] && !head_valid[BEFORE2] && !head_valid[BEFORE1]));
         end
-    end
+    endgenerate
+
+    wire found = |head_valid;
+
+    wire [98:0] head = ({99{grant[0]}} & head_data[0 +: 99]) |
+                       ({99{grant[1]}} & head_data[99 +: 99]) |
+                       ({99{grant[2]}} & head_data[198 +: 99]) |
+                       ({99{grant[3]}} & head_data[297 +: 99]);
+
+    wire [1:0] chosen = {grant[3] | grant[2], grant[3] | grant[1]};
 
     // ------------------------------------------------------------------------
     // North report register
@@ -111,18 +121,17 @@ module hda_top_hedge #(
     // hr_tready only selects between values prepared from registers
     wire         load = !hr_tvalid || hr_tready;
     wire         next = load && found;
-    wire [98:0]  head = head_data[chosen*99 +: 99];
 
-    assign pop = {4{next}} & (4'd1 << chosen);
+    assign pop = {4{next}} & grant;
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            hr_tvalid       <= 1'b0;
-            turn            <= 2'd0;
-            report_sequence <= 16'd0;
+            hr_tvalid          <= 1'b0;
+            turn               <= 4'b0001;
+            report_sequence    <= 16'd0;
             following_sequence <= 16'd1;
-            return_sent     <= 4'd0;
-            sent_report     <= 1'b0;
+            return_sent        <= 4'd0;
+            sent_report        <= 1'b0;
         end else begin
             return_sent <= pop;
             sent_report <= hr_tvalid & hr_tready;
@@ -130,7 +139,7 @@ module hda_top_hedge #(
                 hr_tvalid <= found;
             end
             if (next) begin
-                turn            <= chosen + 2'd1;
+                turn               <= {grant[2:0], grant[3]};
                 report_sequence    <= following_sequence;
                 following_sequence <= following_sequence + 16'd1;
             end

@@ -30,13 +30,12 @@ module hda_top_hedge_lane (
     reg  [6:1]        valid;
     reg  [RECORD-1:0] update1;
     reg  [RECORD-1:0] update2;
-    reg  [RECORD-1:0] update3;
-    reg  [RECORD-1:0] update4;
+    reg  [98:0]       update3;
+    reg  [98:0]       update4;
     reg  [98:0]       update5;
     reg  [50:0]       update6;
     reg  [45:0]       reported3;
-    reg  [46:0]       change_other4;
-    reg  [46:0]       change_previous4;
+    reg               moved_previous4;
     reg               same_previous4;
     reg               sent5;
     reg               sent6;
@@ -84,20 +83,30 @@ module hda_top_hedge_lane (
         update2 <= update1;
     end
 
+    // Threshold bounds, exact on 48 bits
+    wire [47:0] limit2 = {9'd0, update2[122:99], 15'd0};
+    wire [47:0] wide2  = {{2{update2[50]}}, update2[50:5]};
+
+    reg  [47:0] above3;
+    reg  [47:0] below3;
+
     always @(posedge stage_clk[3]) begin
-        update3   <= update2;
+        update3   <= update2[98:0];
         reported3 <= read_data;
+        above3    <= wide2 - limit2;
+        below3    <= 48'd0 - wide2 - limit2;
     end
 
     // ------------------------------------------------------------------------
     // Last reported value with forwarding
     // ------------------------------------------------------------------------
     // The bank is read on the edge after arrival and written four edges
-    // after arrival, so the three younger updates are forwarded. The newest
-    // one, in stage 4, is resolved one cycle later by choosing between two
-    // precomputed changes, which keeps its decision loop to one mux.
+    // after arrival, so the three younger updates are forwarded. Each
+    // candidate is compared with the threshold in parallel and only the
+    // one-bit results are chosen, because a subtract and compare behind the
+    // forward mux do not fit the cycle. The newest candidate, in stage 4, is
+    // resolved one cycle later, which keeps the decision loop to one mux.
     wire [4:0]  underlying3 = update3[4:0];
-    wire [45:0] delta3      = update3[50:5];
     wire [4:0]  underlying4 = update4[4:0];
     wire [45:0] delta4      = update4[50:5];
     wire [4:0]  underlying5 = update5[4:0];
@@ -108,41 +117,51 @@ module hda_top_hedge_lane (
     wire        match5 = valid[5] && sent5 && (underlying5 == underlying3);
     wire        match6 = valid[6] && sent6 && (underlying6 == underlying3);
 
-    // Each candidate is subtracted in parallel and the choice is made last,
-    // because a subtract behind the forward mux does not fit the cycle.
-    wire [46:0] wide3         = {delta3[45], delta3};
-    wire [46:0] change_bank   = wide3 - {reported3[45], reported3};
-    wire [46:0] change_fifth  = wide3 - {delta5[45], delta5};
-    wire [46:0] change_sixth  = wide3 - {delta6[45], delta6};
-    wire [46:0] change_other  = match5 ? change_fifth :
-                                match6 ? change_sixth :
-                                         change_bank;
+
+    // |D - R| >= L is checked as (D - L) - R >= 0 or R + (-D - L) >= 0, with
+    // both D terms registered a stage early, so each candidate needs one adder.
+    function automatic moved;
+        input [47:0] reported_above;
+        input [47:0] reported_below;
+        input [45:0] reported;
+        reg   [47:0] wide;
+        reg   [47:0] above;
+        reg   [47:0] below;
+        begin
+            wide  = {{2{reported[45]}}, reported};
+            above = reported_above - wide;
+            below = reported_below + wide;
+            moved = !above[47] || !below[47];
+        end
+    endfunction
+
+    // Each candidate's result and match is registered on its own, so the
+    // compares cannot be shared behind an operand mux.
+    reg moved_bank4;
+    reg moved_fifth4;
+    reg moved_sixth4;
+    reg match_fifth4;
+    reg match_sixth4;
 
     always @(posedge stage_clk[4]) begin
-        update4          <= update3;
-        change_other4    <= change_other;
-        change_previous4 <= wide3 - {delta4[45], delta4};
-        same_previous4   <= valid[4] && (underlying4 == underlying3);
+        update4         <= update3;
+        moved_bank4     <= moved(above3, below3, reported3);
+        moved_fifth4    <= moved(above3, below3, delta5);
+        moved_sixth4    <= moved(above3, below3, delta6);
+        match_fifth4    <= match5;
+        match_sixth4    <= match6;
+        moved_previous4 <= moved(above3, below3, delta4);
+        same_previous4  <= valid[4] && (underlying4 == underlying3);
     end
 
-    // ------------------------------------------------------------------------
-    // Threshold compare
-    // ------------------------------------------------------------------------
-    wire [47:0] limit = {9'd0, update4[122:99], 15'd0};
+    wire moved_other4 = match_fifth4 ? moved_fifth4 :
+                        match_sixth4 ? moved_sixth4 :
+                                       moved_bank4;
 
-    wire [47:0] other_wide     = {change_other4[46], change_other4};
-    wire [47:0] previous_wide  = {change_previous4[46], change_previous4};
-    wire [47:0] other_above    = other_wide - limit;
-    wire [47:0] other_below    = 48'd0 - other_wide - limit;
-    wire [47:0] previous_above = previous_wide - limit;
-    wire [47:0] previous_below = 48'd0 - previous_wide - limit;
-    wire        other_moved    = !other_above[47] || !other_below[47];
-    wire        previous_moved = !previous_above[47] || !previous_below[47];
-
-    assign sent = valid[4] && ((same_previous4 && sent5) ? previous_moved : other_moved);
+    assign sent = valid[4] && ((same_previous4 && sent5) ? moved_previous4 : moved_other4);
 
     always @(posedge stage_clk[5]) begin
-        update5 <= update4[98:0];
+        update5 <= update4;
     end
 
     always @(posedge stage_clk[6]) begin

@@ -96,11 +96,11 @@ module hda_top_requote #(
     // ------------------------------------------------------------------------
     reg  [1:0]   entry_valid;
     reg          read_pointer;
-    reg  [7:0]   read_select;
     reg          write_pointer;
     reg          read_pointer_last;
     wire [255:0] entry_data;
     wire [1:0]   entry_double;
+    wire [15:0]  entry_keep;
 
     // The merge sees only registered state, never rq_tready.
     wire       free  = !entry_valid[write_pointer];
@@ -132,7 +132,7 @@ module hda_top_requote #(
 
             wire         entry_clk;
             reg  [127:0] data;
-            reg          pair;
+            reg  [8:0]   pair;
 
             hda_clock_gate u_gate (
                 .clk         (clk),
@@ -143,43 +143,58 @@ module hda_top_requote #(
 
             always @(posedge entry_clk) begin
                 data   <= beat;
-                pair   <= second_found;
+                pair   <= {9{second_found}};
             end
 
             assign entry_data[e*128 +: 128] = data;
-            assign entry_double[e]          = pair;
+            assign entry_double[e]          = pair[8];
+            assign entry_keep[e*8 +: 8]     = pair[7:0];
         end
     endgenerate
 
     // Ready path
     // rq_tready reaches only the read pointer and the two valid bits. The
-    // pointer is kept in eight equal copies, each of which selects 16 data
-    // bits, to keep the output mux select off a 145-load net.
-    wire transfer = rq_tvalid & rq_tready;
+    // pointer is kept in copies of each polarity, one pair for every eight
+    // output bits, and the valid bits and the pair flag have output copies,
+    // so that each output bit is a single gate from lightly loaded flops.
+    wire transfer = (read_pointer ? entry_valid[1] : entry_valid[0]) & rq_tready;
+
+    reg [17:0] show_upper;
+    reg [17:0] show_lower;
+    reg [1:0]  shown_valid;
+
+    wire [1:0] valid_following;
+
+    assign valid_following[0] = entry_valid[0] ? !(transfer && !read_pointer) : (write && !write_pointer);
+    assign valid_following[1] = entry_valid[1] ? !(transfer && read_pointer) : (write && write_pointer);
 
     always @(posedge clk) begin
         if (!rst_n) begin
             entry_valid  <= 2'b00;
+            shown_valid  <= 2'b00;
             read_pointer <= 1'b0;
-            read_select  <= 8'd0;
+            show_upper   <= 18'h00000;
+            show_lower   <= 18'h3FFFF;
         end else begin
-            read_pointer   <= read_pointer ^ transfer;
-            read_select    <= read_select ^ {8{transfer}};
-            entry_valid[0] <= entry_valid[0] ? !(transfer && !read_pointer) : (write && !write_pointer);
-            entry_valid[1] <= entry_valid[1] ? !(transfer && read_pointer) : (write && write_pointer);
+            entry_valid  <= valid_following;
+            shown_valid  <= valid_following;
+            read_pointer <= read_pointer ^ transfer;
+            show_upper   <= show_upper ^ {18{transfer}};
+            show_lower   <= show_lower ^ {18{transfer}};
         end
     end
 
-    assign rq_tvalid = read_pointer ? entry_valid[1] : entry_valid[0];
+    assign rq_tvalid = (show_upper[17] & shown_valid[1]) | (show_lower[17] & shown_valid[0]);
 
     genvar c;
     generate
-        for (c = 0; c < 8; c = c + 1) begin : g_output
-            assign rq_tdata[c*16 +: 16] = read_select[c] ? entry_data[128+c*16 +: 16] : entry_data[c*16 +: 16];
+        for (c = 0; c < 16; c = c + 1) begin : g_output
+            assign rq_tdata[c*8 +: 8] = ({8{show_upper[c]}} & entry_data[128+c*8 +: 8]) |
+                                        ({8{show_lower[c]}} & entry_data[c*8 +: 8]);
         end
     endgenerate
 
-    assign rq_tkeep  = {{8{read_pointer ? entry_double[1] : entry_double[0]}}, 8'hFF};
+    assign rq_tkeep = {({8{show_upper[16]}} & entry_keep[15:8]) | ({8{show_lower[16]}} & entry_keep[7:0]), 8'hFF};
 
     // ------------------------------------------------------------------------
     // Transfer count
