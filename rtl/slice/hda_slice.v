@@ -155,14 +155,18 @@ module hda_slice #(
     wire [7:0]   heat_gain_s3;
     wire [7:0]   tilt_gain_s3;
     wire [23:0]  quantity_s4;
+    wire [26:0]  triple_s4;
+    wire [26:0]  quintuple_s4;
+    wire [26:0]  septuple_s4;
     wire [5:0]   bump_s4;
     wire [8:0]   epoch_s3;
     wire [8:0]   epoch_s4;
+    wire [44:0]  past_epochs_s4;
     wire [1:0]   first_bank_s4;
     wire [1:0]   first_bank_s5;
     wire [4:0]   first_s9;
     wire [9:0]   sequence_s9;
-    wire [7:0]   base_width_s7;
+    wire [7:0]   base_width_s5;
     wire [7:0]   widen_level_s8;
     wire [7:0]   pull_level_s8;
     wire [23:0]  threshold_s7;
@@ -189,14 +193,18 @@ module hda_slice #(
         .heat_gain_s3   (heat_gain_s3),
         .tilt_gain_s3   (tilt_gain_s3),
         .quantity_s4    (quantity_s4),
+        .triple_s4      (triple_s4),
+        .quintuple_s4   (quintuple_s4),
+        .septuple_s4    (septuple_s4),
         .bump_s4        (bump_s4),
         .epoch_s3       (epoch_s3),
         .epoch_s4       (epoch_s4),
+        .past_epochs_s4 (past_epochs_s4),
         .first_bank_s4  (first_bank_s4),
         .first_bank_s5  (first_bank_s5),
         .first_s9       (first_s9),
         .sequence_s9    (sequence_s9),
-        .base_width_s7  (base_width_s7),
+        .base_width_s5  (base_width_s5),
         .widen_level_s8 (widen_level_s8),
         .pull_level_s8  (pull_level_s8),
         .threshold_s7   (threshold_s7)
@@ -211,6 +219,7 @@ module hda_slice #(
         .clk           (clk),
         .test_enable   (test_enable),
         .valid_s3      (stage_valid[3]),
+        .clear_s2      (clear_s2),
         .bank_enable   (greeks_enable),
         .bank_write    (greeks_write),
         .bank_address  (greeks_address),
@@ -227,36 +236,46 @@ module hda_slice #(
     wire signed [45:0] gamma_sum_s7;
     wire               delta_saturated_s7;
     wire               gamma_saturated_s7;
+    wire               net_nonzero_s7;
+    wire               net_negative_s7;
 
     hda_slice_product #(
         .FIELD (0)
     ) u_delta_product (
-        .clk         (clk),
-        .test_enable (test_enable),
-        .valid_s3    (stage_valid[3]),
-        .valid_s4    (stage_valid[4]),
-        .valid_s5    (stage_valid[5]),
-        .index_s3    (index_s3),
-        .greeks_s4   (greeks_s4),
-        .quantity_s4 (quantity_s4),
-        .product_s6  (delta_product_s6)
+        .clk          (clk),
+        .test_enable  (test_enable),
+        .valid_s3     (stage_valid[3]),
+        .valid_s4     (stage_valid[4]),
+        .valid_s5     (stage_valid[5]),
+        .index_s3     (index_s3),
+        .greeks_s4    (greeks_s4),
+        .quantity_s4  (quantity_s4),
+        .triple_s4    (triple_s4),
+        .quintuple_s4 (quintuple_s4),
+        .septuple_s4  (septuple_s4),
+        .product_s6   (delta_product_s6)
     );
 
     hda_slice_product #(
         .FIELD (16)
     ) u_gamma_product (
-        .clk         (clk),
-        .test_enable (test_enable),
-        .valid_s3    (stage_valid[3]),
-        .valid_s4    (stage_valid[4]),
-        .valid_s5    (stage_valid[5]),
-        .index_s3    (index_s3),
-        .greeks_s4   (greeks_s4),
-        .quantity_s4 (quantity_s4),
-        .product_s6  (gamma_product_s6)
+        .clk          (clk),
+        .test_enable  (test_enable),
+        .valid_s3     (stage_valid[3]),
+        .valid_s4     (stage_valid[4]),
+        .valid_s5     (stage_valid[5]),
+        .index_s3     (index_s3),
+        .greeks_s4    (greeks_s4),
+        .quantity_s4  (quantity_s4),
+        .triple_s4    (triple_s4),
+        .quintuple_s4 (quintuple_s4),
+        .septuple_s4  (septuple_s4),
+        .product_s6   (gamma_product_s6)
     );
 
-    hda_slice_accum u_delta_accum (
+    hda_slice_accum #(
+        .SIGNS (1)
+    ) u_delta_accum (
         .clk           (clk),
         .test_enable   (test_enable),
         .stage_valid   (stage_valid[7:2]),
@@ -270,7 +289,9 @@ module hda_slice #(
         .clear_s2      (clear_s2),
         .clear_row_s2  (write_address_s2[9:2]),
         .sum_s7        (delta_sum_s7),
-        .saturated_s7  (delta_saturated_s7)
+        .saturated_s7  (delta_saturated_s7),
+        .nonzero_s7    (net_nonzero_s7),
+        .negative_s7   (net_negative_s7)
     );
 
     hda_slice_accum u_gamma_accum (
@@ -287,7 +308,9 @@ module hda_slice #(
         .clear_s2      (clear_s2),
         .clear_row_s2  (write_address_s2[9:2]),
         .sum_s7        (gamma_sum_s7),
-        .saturated_s7  (gamma_saturated_s7)
+        .saturated_s7  (gamma_saturated_s7),
+        .nonzero_s7    (),
+        .negative_s7   ()
     );
 
     hda_slice_position u_position (
@@ -316,7 +339,9 @@ module hda_slice #(
     genvar bank;
     generate
         for (bank = 0; bank < 4; bank = bank + 1) begin : g_intensity
-            hda_slice_intensity u_intensity (
+            hda_slice_intensity #(
+                .WINDOW (WINDOW)
+            ) u_intensity (
                 .clk            (clk),
                 .test_enable    (test_enable),
                 .running        (running),
@@ -325,8 +350,10 @@ module hda_slice #(
                 .in_window_s2   (in_window_s2[bank]),
                 .row_s2         (intensity_row_s2[7*bank +: 7]),
                 .half_s2        (intensity_half_s2[bank]),
+                .epoch_s2       (epoch_s2),
                 .epoch_s3       (epoch_s3),
-        .epoch_s4       (epoch_s4),
+                .epoch_s4       (epoch_s4),
+                .past_epochs_s4 (past_epochs_s4),
                 .bump_s4        (bump_s4),
                 .values_s5      (values_s5[24*bank +: 24])
             );
@@ -336,27 +363,28 @@ module hda_slice #(
     // ------------------------------------------------------------------------
     // Lanes and request
     // ------------------------------------------------------------------------
-    wire [8*WINDOW-1:0] widths_s8;
-    wire [2*WINDOW-1:0] actions_s9;
+    wire [2*WINDOW-1:0]     actions_s9;
+    wire [8*(WINDOW/4)-1:0] largest_s9;
 
     hda_slice_lanes #(
         .WINDOW (WINDOW)
     ) u_lanes (
-        .clk            (clk),
-        .test_enable    (test_enable),
-        .stage_valid    (stage_valid[8:3]),
-        .heat_gain_s3   (heat_gain_s3),
-        .tilt_gain_s3   (tilt_gain_s3),
-        .greeks_s4      (greeks_s4),
-        .values_s5      (values_s5),
-        .first_bank_s4  (first_bank_s4),
-        .first_bank_s5  (first_bank_s5),
-        .base_width_s7  (base_width_s7),
-        .widen_level_s8 (widen_level_s8),
-        .pull_level_s8  (pull_level_s8),
-        .net_delta_s7   (delta_sum_s7),
-        .widths_s8      (widths_s8),
-        .actions_s9     (actions_s9)
+        .clk             (clk),
+        .test_enable     (test_enable),
+        .stage_valid     (stage_valid[8:3]),
+        .heat_gain_s3    (heat_gain_s3),
+        .tilt_gain_s3    (tilt_gain_s3),
+        .greeks_s4       (greeks_s4),
+        .values_s5       (values_s5),
+        .first_bank_s4   (first_bank_s4),
+        .first_bank_s5   (first_bank_s5),
+        .base_width_s5   (base_width_s5),
+        .widen_level_s8  (widen_level_s8),
+        .pull_level_s8   (pull_level_s8),
+        .net_nonzero_s7  (net_nonzero_s7),
+        .net_negative_s7 (net_negative_s7),
+        .actions_s9      (actions_s9),
+        .largest_s9      (largest_s9)
     );
 
     hda_slice_packer #(
@@ -364,10 +392,9 @@ module hda_slice #(
     ) u_packer (
         .clk           (clk),
         .test_enable   (test_enable),
-        .valid_s8      (stage_valid[8]),
         .valid_s9      (stage_valid[9]),
-        .widths_s8     (widths_s8),
         .actions_s9    (actions_s9),
+        .largest_s9    (largest_s9),
         .first_s9      (first_s9),
         .underlying_s9 (underlying_s9),
         .sequence_s9   (sequence_s9),

@@ -3,7 +3,9 @@
 // Net position accumulate and forward
 // ============================================================================
 
-module hda_slice_accum (
+module hda_slice_accum #(
+    parameter integer SIGNS = 0
+) (
     input  wire               clk,
     input  wire               test_enable,
     input  wire [7:2]         stage_valid,
@@ -17,7 +19,9 @@ module hda_slice_accum (
     input  wire               clear_s2,
     input  wire [7:0]         clear_row_s2,
     output reg  signed [45:0] sum_s7,
-    output reg                saturated_s7
+    output reg                saturated_s7,
+    output wire               nonzero_s7,
+    output wire               negative_s7
 );
 
     localparam signed [45:0] SUM_MAX = {1'b0, {45{1'b1}}};
@@ -107,5 +111,26 @@ module hda_slice_accum (
         sum_s7       <= sum_next;
         saturated_s7 <= clipped;
     end
+
+    // Sign flags of the new sum
+    // The lanes take the sign from these copies, so that their fan-out stays
+    // off the loop, and the zero test is done before the edge.
+    generate
+        if (SIGNS != 0) begin : g_signs
+            reg nonzero;
+            reg negative;
+
+            always @(posedge stage_clock[7]) begin
+                nonzero  <= |sum_next;
+                negative <= sum_next[45];
+            end
+
+            assign nonzero_s7  = nonzero;
+            assign negative_s7 = negative;
+        end else begin : g_no_signs
+            assign nonzero_s7  = 1'b0;
+            assign negative_s7 = 1'b0;
+        end
+    endgenerate
 
 endmodule

@@ -7,6 +7,7 @@ module hda_slice_greeks (
     input  wire         clk,
     input  wire         test_enable,
     input  wire         valid_s3,
+    input  wire         clear_s2,
     input  wire [3:0]   bank_enable,
     input  wire [3:0]   bank_write,
     input  wire [31:0]  bank_address,
@@ -16,6 +17,7 @@ module hda_slice_greeks (
 
     wire         read_clock;
     wire [511:0] read_data;
+    wire [127:0] write_data = write_data_s2 & {128{~clear_s2}};
 
     // Banks
     genvar bank;
@@ -26,7 +28,7 @@ module hda_slice_greeks (
                 .enable       (bank_enable[bank]),
                 .write_enable (bank_write[bank]),
                 .address      (bank_address[8*bank +: 8]),
-                .write_data   (write_data_s2),
+                .write_data   (write_data),
                 .read_data    (read_data[128*bank +: 128])
             );
         end

@@ -74,16 +74,12 @@ module hda_slice_input (
     end
 
     // Greeks write or clear row
-    // A clear row is held as word 0 of that row with zero data, so the
-    // Greeks banks take both through one path.
+    // A clear row is held as word 0 of that row, so the Greeks banks take
+    // both through one path. The data is zeroed behind this register, to
+    // keep the clear off the 128 data inputs.
     always @(posedge write_clock) begin
-        if (cfg_clear) begin
-            write_address_s2 <= {cfg_clear_row, 2'b00};
-            write_data_s2    <= 128'd0;
-        end else begin
-            write_address_s2 <= gwr_address;
-            write_data_s2    <= gwr_data;
-        end
+        write_address_s2 <= cfg_clear ? {cfg_clear_row, 2'b00} : gwr_address;
+        write_data_s2    <= gwr_data;
     end
 
     // Parameters, one cycle behind the fill

@@ -6,27 +6,25 @@
 module hda_slice_lanes #(
     parameter integer WINDOW = 16
 ) (
-    input  wire                  clk,
-    input  wire                  test_enable,
-    input  wire [8:3]            stage_valid,
-    input  wire [511:0]          greeks_s4,
-    input  wire [95:0]           values_s5,
-    input  wire [1:0]            first_bank_s4,
-    input  wire [1:0]            first_bank_s5,
-    input  wire [7:0]            heat_gain_s3,
-    input  wire [7:0]            tilt_gain_s3,
-    input  wire [7:0]            base_width_s7,
-    input  wire [7:0]            widen_level_s8,
-    input  wire [7:0]            pull_level_s8,
-    input  wire signed [45:0]    net_delta_s7,
-    output wire [8*WINDOW-1:0]   widths_s8,
-    output wire [2*WINDOW-1:0]   actions_s9
+    input  wire                    clk,
+    input  wire                    test_enable,
+    input  wire [8:3]              stage_valid,
+    input  wire [511:0]            greeks_s4,
+    input  wire [95:0]             values_s5,
+    input  wire [1:0]              first_bank_s4,
+    input  wire [1:0]              first_bank_s5,
+    input  wire [7:0]              heat_gain_s3,
+    input  wire [7:0]              tilt_gain_s3,
+    input  wire [7:0]              base_width_s5,
+    input  wire [7:0]              widen_level_s8,
+    input  wire [7:0]              pull_level_s8,
+    input  wire                    net_nonzero_s7,
+    input  wire                    net_negative_s7,
+    output wire [2*WINDOW-1:0]     actions_s9,
+    output wire [8*(WINDOW/4)-1:0] largest_s9
 );
 
     localparam integer GROUPS = WINDOW / 4;
-
-    wire net_negative_s7 = net_delta_s7[45];
-    wire net_nonzero_s7  = |net_delta_s7;
 
     // Lane group g serves bank g at the full window, so the Greeks and
     // intensity outputs need no crossbar there. A narrower window has g
@@ -56,13 +54,13 @@ module hda_slice_lanes #(
                 .tilt_gain_s3    (tilt_gain_s3),
                 .greeks_s4       (greeks),
                 .values_s5       (values),
-                .base_width_s7   (base_width_s7),
+                .base_width_s5   (base_width_s5),
                 .widen_level_s8  (widen_level_s8),
                 .pull_level_s8   (pull_level_s8),
                 .net_negative_s7 (net_negative_s7),
                 .net_nonzero_s7  (net_nonzero_s7),
-                .widths_s8       (widths_s8[32*group +: 32]),
-                .actions_s9      (actions_s9[8*group +: 8])
+                .actions_s9      (actions_s9[8*group +: 8]),
+                .largest_s9      (largest_s9[8*group +: 8])
             );
         end
     endgenerate

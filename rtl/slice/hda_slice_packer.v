@@ -6,27 +6,20 @@
 module hda_slice_packer #(
     parameter integer WINDOW = 16
 ) (
-    input  wire                clk,
-    input  wire                test_enable,
-    input  wire                valid_s8,
-    input  wire                valid_s9,
-    input  wire [8*WINDOW-1:0] widths_s8,
-    input  wire [2*WINDOW-1:0] actions_s9,
-    input  wire [4:0]          first_s9,
-    input  wire [4:0]          underlying_s9,
-    input  wire [9:0]          sequence_s9,
-    output reg  [63:0]         req_data
+    input  wire                    clk,
+    input  wire                    test_enable,
+    input  wire                    valid_s9,
+    input  wire [2*WINDOW-1:0]     actions_s9,
+    input  wire [8*(WINDOW/4)-1:0] largest_s9,
+    input  wire [4:0]              first_s9,
+    input  wire [4:0]              underlying_s9,
+    input  wire [9:0]              sequence_s9,
+    output reg  [63:0]             req_data
 );
 
-    wire width_clock;
-    wire request_clock;
+    localparam integer GROUPS = WINDOW / 4;
 
-    hda_clock_gate u_width_gate (
-        .clk         (clk),
-        .enable      (valid_s8),
-        .test_enable (test_enable),
-        .gated_clk   (width_clock)
-    );
+    wire request_clock;
 
     hda_clock_gate u_request_gate (
         .clk         (clk),
@@ -35,25 +28,24 @@ module hda_slice_packer #(
         .gated_clk   (request_clock)
     );
 
-    // Largest width multiplier, pairwise over the window
-    reg  [7:0] largest_s9;
-    wire [7:0] level [0:2*WINDOW-2];
+    // Largest width multiplier over the lane groups, every pair compared
+    // at once
+    reg [7:0] largest;
+    reg       top;
+    integer   candidate;
+    integer   other;
 
-    genvar node;
-    generate
-        for (node = 0; node < WINDOW; node = node + 1) begin : g_leaf
-            assign level[WINDOW - 1 + node] = widths_s8[8*node +: 8];
+    always @(*) begin
+        largest = 8'd0;
+        for (candidate = 0; candidate < GROUPS; candidate = candidate + 1) begin
+            top = 1'b1;
+            for (other = 0; other < GROUPS; other = other + 1) begin
+                if (other != candidate) begin
+                    top = top & (largest_s9[8*candidate +: 8] >= largest_s9[8*other +: 8]);
+                end
+            end
+            largest = largest | ({8{top}} & largest_s9[8*candidate +: 8]);
         end
-        for (node = 0; node < WINDOW - 1; node = node + 1) begin : g_node
-            wire [7:0] left  = level[2*node + 1];
-            wire [7:0] right = level[2*node + 2];
-
-            assign level[node] = (left > right) ? left : right;
-        end
-    endgenerate
-
-    always @(posedge width_clock) begin
-        largest_s9 <= level[0];
     end
 
     // Actions in window order
@@ -76,7 +68,7 @@ module hda_slice_packer #(
     // low bits of the underlying field are sent as zero and filled in by the
     // top with the slice number.
     always @(posedge request_clock) begin
-        req_data <= {sequence_s9, largest_s9, ordered, first_s9, 2'b00, underlying_s9, 2'b00};
+        req_data <= {sequence_s9, largest, ordered, first_s9, 2'b00, underlying_s9, 2'b00};
     end
 
 endmodule

@@ -27,14 +27,18 @@ module hda_slice_pipeline (
     output wire [7:0]  heat_gain_s3,
     output wire [7:0]  tilt_gain_s3,
     output reg  [23:0] quantity_s4,
+    output reg  [26:0] triple_s4,
+    output reg  [26:0] quintuple_s4,
+    output reg  [26:0] septuple_s4,
     output reg  [5:0]  bump_s4,
     output reg  [8:0]  epoch_s3,
     output reg  [8:0]  epoch_s4,
+    output reg  [44:0] past_epochs_s4,
     output wire [1:0]  first_bank_s4,
     output wire [1:0]  first_bank_s5,
     output reg  [4:0]  first_s9,
     output reg  [9:0]  sequence_s9,
-    output reg  [7:0]  base_width_s7,
+    output reg  [7:0]  base_width_s5,
     output reg  [7:0]  widen_level_s8,
     output reg  [7:0]  pull_level_s8,
     output reg  [23:0] threshold_s7
@@ -66,8 +70,6 @@ module hda_slice_pipeline (
     reg  [4:0]  first_s8;
     reg  [4:0]  underlying_s8;
     reg  [7:0]  base_width_s4;
-    reg  [7:0]  base_width_s5;
-    reg  [7:0]  base_width_s6;
     reg  [7:0]  widen_level_s4;
     reg  [7:0]  widen_level_s5;
     reg  [7:0]  widen_level_s6;
@@ -109,10 +111,30 @@ module hda_slice_pipeline (
         sequence_s3   <= sequence_s2;
     end
 
+    // Odd multiples of the quantity for the radix-16 products
+    wire [26:0] quantity_wide = {{3{quantity_s3[23]}}, quantity_s3};
+    wire [26:0] triple        = quantity_wide + {quantity_wide[25:0], 1'b0};
+    wire [26:0] quintuple     = quantity_wide + {quantity_wide[24:0], 2'b00};
+    wire [26:0] septuple      = {quantity_wide[23:0], 3'b000} - quantity_wide;
+
+    // The five epochs before the fill's own, for the intensity decay
+    wire [44:0] past_epochs;
+
+    genvar back;
+    generate
+        for (back = 1; back <= 5; back = back + 1) begin : g_past
+            assign past_epochs[9*(back - 1) +: 9] = epoch_s3 - back[8:0];
+        end
+    endgenerate
+
     // Edge 4
     always @(posedge stage_clock[4]) begin
         underlying_s4  <= underlying_s3;
         quantity_s4    <= quantity_s3;
+        triple_s4      <= triple;
+        quintuple_s4   <= quintuple;
+        septuple_s4    <= septuple;
+        past_epochs_s4 <= past_epochs;
         bump_s4        <= bump_s3;
         epoch_s4       <= epoch_s3;
         first_s4       <= first_s3;
@@ -139,7 +161,6 @@ module hda_slice_pipeline (
         underlying_s6  <= underlying_s5;
         first_s6       <= first_s5;
         sequence_s6    <= sequence_s5;
-        base_width_s6  <= base_width_s5;
         widen_level_s6 <= widen_level_s5;
         pull_level_s6  <= pull_level_s5;
         threshold_s6   <= threshold_s5;
@@ -150,7 +171,6 @@ module hda_slice_pipeline (
         underlying_s7  <= underlying_s6;
         first_s7       <= first_s6;
         sequence_s7    <= sequence_s6;
-        base_width_s7  <= base_width_s6;
         widen_level_s7 <= widen_level_s6;
         pull_level_s7  <= pull_level_s6;
         threshold_s7   <= threshold_s6;
