@@ -63,3 +63,28 @@ export SYNTH_LEFS      = $(TECH_LEF) $(CELL_LEFS)
 export SYNTH_TIE_HIGH  = TIEHIx1_ASAP7_75t_$(PRIMARY_VT) H
 export SYNTH_TIE_LOW   = TIELOx1_ASAP7_75t_$(PRIMARY_VT) L
 export SYNTH_SDC_DIR   = /opt/signoff
+
+# ----------------------------------------------------------------------------
+# Four-state simulation of every bench run
+# ----------------------------------------------------------------------------
+SIM_DIR     = build/sim
+SIM_FILES   = $(sort $(wildcard rtl/lib/*.v)) $(sort $(wildcard rtl/slice/*.v)) \
+              $(sort $(wildcard rtl/top/*.v)) $(sort $(wildcard sim/macros/*.v)) \
+              tb/hda_model.sv tb/hda_bench_pkg.sv tb/hda_tb.sv
+SIM_CELLS   = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+BENCH_RUNS  = $(shell python3 -c "import json; print(' '.join(a.split('=', 1)[1] for a in json.load(open('design.json'))['bench']['plusargs']))")
+
+.PHONY: bench-sim
+bench-sim:
+	@mkdir -p $(SIM_DIR)
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  $(SIM_RUN) $(SIM_FILES) -v $(SIM_CELLS) --top hda_tb --seed 1 +test=$$run > $(SIM_DIR)/$$run.log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && [ "$$(grep -E 'BENCH (PASS|FAIL)' $(SIM_DIR)/$$run.log | tail -1)" = "BENCH PASS" ]; then \
+	    echo "PASS  $$run"; \
+	  else \
+	    echo "FAIL  $$run (see $(SIM_DIR)/$$run.log)"; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
