@@ -7,6 +7,22 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := place
 
 include tools/tools.mk
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# A stamp is rewritten only when the digest of its input files and settings
+# changes, so a stage is redone when its inputs' content changes, not their
+# dates.
+STAMP_DIR = build/stamps
+
+$(STAMP_DIR)/%.md5: FORCE
+	@mkdir -p $(@D)
+	@{ cat $(STAMP_FILES_$*); echo '$(STAMP_SETTINGS_$*)'; } | md5sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
+
 include flow/slice.mk
 
 # ----------------------------------------------------------------------------
@@ -17,7 +33,10 @@ TOP_RTL         = $(sort $(wildcard rtl/lib/*.v)) $(sort $(wildcard rtl/top/*.v)
 TOP_MACROS      = fakeram7_128x64 fakeregfile_32x46
 TOP_MACRO_LIBS  = $(foreach m,$(TOP_MACROS),$(KIT_LIB_DIR)/$(m).lib)
 
-$(TOP_SYNTH_DIR)/hda_top.v: $(TOP_RTL) constraints/hda_top.func.sdc $(SYNTH_SCRIPT) tools/tools.mk
+STAMP_FILES_top_synth    = $(TOP_RTL) constraints/hda_top.func.sdc $(SYNTH_SCRIPT)
+STAMP_SETTINGS_top_synth = $(LIBS_SLOW) $(TOP_MACRO_LIBS) $(SYNTH_DONT_USE) $(SYNTH_EFFORT) $(SYNTH_FIGURES)
+
+$(TOP_SYNTH_DIR)/hda_top.v: $(STAMP_DIR)/top_synth.md5
 	@mkdir -p $(TOP_SYNTH_DIR)
 	SYNTH_TOP=hda_top \
 	SYNTH_FILES="$(TOP_RTL)" \
@@ -51,7 +70,7 @@ bench:
 	signoff run signoff/hda_top_b0.toml --only lock,design,bench --out build/signoff/bench_b0
 
 mutants:
-	signoff run signoff/hda_top_a0.toml --only mutants --out build/signoff/mutants_a0
+	signoff run signoff/hda_top_a0.toml --only mutants --out build/signoff/mutants_a0 -j 8
 
 # ----------------------------------------------------------------------------
 # Early sign-off and floorplan rules on the placed levels

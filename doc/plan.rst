@@ -61,12 +61,12 @@ Edge  Unit              Work registered on this edge
 2     slice input       Fill registered in the slice, parameter word registered at top
 3     slice window      Window, bank rows and accumulator address at the SRAMs
 4     slice read        Greeks, intensity rows, net delta and net gamma registered
-5     slice             Own delta and gamma selected, first product stage, decay and bump
-6     slice             Products of quantity with delta and gamma, first lane stage
-7     slice accumulate  Net delta and gamma updated (one-cycle loop), second lane stage
+5     slice             Own Greeks selected, product rows, intensity decay and bump
+6     slice             Products of quantity with delta and gamma, heat gain product
+7     slice accumulate  Net delta and gamma updated (one-cycle loop), heat and tilt terms
 8     slice lanes       Width multipliers, position update at the slice output
-9     slice lanes       Actions against the widen and pull levels
-10    slice packer      Request registered at the slice output
+9     slice lanes       Actions against the widen and pull levels, group maxima
+10    slice packer      Request rotated and registered at the slice output
 11    top merge         Four-way merge into the east output buffer
 12    east port         Request beat transferred to the quote engine
 ====  ================  ===============================================================
@@ -77,6 +77,21 @@ operand is replaced, stage by stage, by the newest in-flight sum of its
 underlying, and at edge 7 the adder takes either that operand or its own
 output. The loop therefore holds only the adder, the saturation and one 2:1
 multiplexer. Intensity rows are forwarded the same way, by bank and row.
+
+Queues and credits
+------------------
+
+The top keeps, for each slice, a fill queue of 4 entries written by both
+inputs in arrival order, a requote queue of 12 entries and a hedge queue of
+16. A fill is issued only when its slice has a credit in both result queues,
+so nothing inside a slice waits. The requote credit loop is 11 cycles (issue
+on edge 1, merge on edge 11, credit back on edge 12) and the hedge loop 15
+cycles (report queued on edge 14, taken by the north register, credit back
+on edge 16), so 12 and 16 credits sustain one fill per cycle per slice with
+one cycle of waiting behind another slice's report. ``fill0_tready`` is high
+while every slice's fill queue holds at most 3 entries and ``fill1_tready``
+while each holds at most 2, because the next two edges' fills may all go to
+one slice.
 
 Window and banks
 ----------------

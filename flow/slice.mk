@@ -32,7 +32,10 @@ slice_env = PLATFORM_DIR=$(PLATFORM_DIR) \
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
-$(SLICE_NETLIST): $(SLICE_RTL) $(SLICE_SDC) $(SYNTH_SCRIPT) tools/tools.mk
+STAMP_FILES_slice_synth    = $(SLICE_RTL) $(SLICE_SDC) $(SYNTH_SCRIPT)
+STAMP_SETTINGS_slice_synth = $(SLICE_WINDOW) $(LIBS_SLOW) $(SLICE_MACRO_LIBS) $(SYNTH_DONT_USE) $(SYNTH_EFFORT) $(SYNTH_FIGURES)
+
+$(SLICE_NETLIST): $(STAMP_DIR)/slice_synth.md5
 	@mkdir -p $(SLICE_SYNTH_DIR)
 	SYNTH_TOP=hda_slice \
 	SYNTH_FILES="$(SLICE_RTL)" \

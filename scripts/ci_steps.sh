@@ -48,8 +48,9 @@ step bench_b0  signoff_step build/ci/bench_b0.signoff \
     signoff run signoff/hda_top_b0.toml --only lock,design,bench --out build/signoff/bench_b0
 step bench_slice  signoff_step build/ci/bench_slice.signoff \
     signoff run signoff/hda_slice.toml --only lock,design,bench --out build/signoff/bench_slice
+step bench_four_state  make bench-sim
 step mutants  signoff_step build/ci/mutants.signoff \
-    signoff run signoff/hda_top_a0.toml --only mutants --out build/signoff/mutants_a0
+    signoff run signoff/hda_top_a0.toml --only mutants --out build/signoff/mutants_a0 -j 8
 
 # ----------------------------------------------------------------------------
 # Flow at full size, as far as each level goes
