@@ -2,10 +2,7 @@
   "top": "hda_slice",
   "files": [
     "rtl/lib/hda_clock_gate.v",
-    "rtl/lib/hda_clock_mux.v",
-    "rtl/lib/hda_ram_128x64.v",
     "rtl/lib/hda_ram_256x128.v",
-    "rtl/lib/hda_reset_sync.v",
     "rtl/lib/hda_rf_128x64.v",
     "rtl/lib/hda_rf_32x46.v",
     "rtl/slice/hda_slice.v",
@@ -38,6 +35,9 @@
   "bench": {
     "top": "hda_tb",
     "files": [
+      "rtl/lib/hda_ram_128x64.v",
+      "rtl/lib/hda_reset_sync.v",
+      "rtl/lib/hda_clock_mux.v",
       "rtl/top/hda_top.v",
       "rtl/top/hda_top_axil.v",
       "rtl/top/hda_top_clear.v",

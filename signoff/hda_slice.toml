@@ -37,6 +37,12 @@ model = ["sim/macros/fakeregfile_128x64.v"]
 name  = "fakeregfile_32x46"
 model = ["sim/macros/fakeregfile_32x46.v"]
 
+# Only the top's parameter tables use it, but the slice is tested inside the
+# top's bench
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["sim/macros/fakeram7_128x64.v"]
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
