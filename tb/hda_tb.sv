@@ -1930,6 +1930,8 @@ module hda_tb;
       int     last_index;
       longint origin;
       int     probes [$];
+      int     revisits [$];
+      longint first_epoch;
 
       // EPOCH_LEN 0 is taken as 1, fills on one underlying every cycle
       axil_write(ADDR_EPOCH_LEN, 0);
@@ -1961,6 +1963,10 @@ module hda_tb;
       wait_open();
       axil_write(ADDR_EPOCH_LEN, 2);
       probes = '{5, 9, 13, 17};
+      revisits = '{20, 21, 22, 23};
+      foreach (revisits[k]) begin
+        probes.push_back(revisits[k]);
+      end
       foreach (probes[k]) begin
         set_param(probes[k], heat_param());
         heat_greeks(probes[k]);
@@ -1979,6 +1985,19 @@ module hda_tb;
       fill_push(0, 17, 3,  41, origin + 1021, origin + 1021);
       fill_push(0, 17, 5,  43, origin + 1022, origin + 1022);
       fills_sent();
+
+      // rows of every bank and slice revisited 512 and 515 epochs later,
+      // with no fill on their slice in between, must read as decayed
+      first_epoch = (edge_count - origin) / 2 + 8;
+      foreach (revisits[k]) begin
+        fill_push(0, revisits[k], 10,  -3, origin + 2 * (first_epoch + 8 * k), origin + 2 * (first_epoch + 8 * k));
+        fill_push(0, revisits[k], 100, 5,  origin + 2 * (first_epoch + 8 * k + 1), origin + 2 * (first_epoch + 8 * k + 1));
+      end
+      foreach (revisits[k]) begin
+        fill_push(0, revisits[k], 10,  7,  origin + 2 * (first_epoch + 8 * k + 512), origin + 2 * (first_epoch + 8 * k + 512));
+        fill_push(0, revisits[k], 100, -9, origin + 2 * (first_epoch + 8 * k + 516), origin + 2 * (first_epoch + 8 * k + 516));
+      end
+      fills_sent(4000);
       finish_run();
     endtask
 
@@ -2070,6 +2089,89 @@ module hda_tb;
     // Run limits: saturation and exact thresholds
     // =========================================================================
 
+    localparam longint STEP_QUANTITY = 8388607;
+    localparam longint STEP_MOVE     = STEP_QUANTITY * 32767;
+
+    // Moves the net delta of u by the threshold less miss, counted from a
+    // report made distance fills earlier in its slice. A miss of -1 picks
+    // one from 1 to 16. The low bits of the reported value are chosen so
+    // that bit 4 of the net delta after the move is clear whenever the miss
+    // is 1 to 16, where a compare that is off by 16 would report.
+    task automatic threshold_case(int u, int partner, int other, int distance, int miss, int direction,
+                                  longint multiple);
+      longint limit;
+      longint reported;
+      longint whole;
+      longint rest;
+      int     residue;
+      int     filler;
+      limit    = longint'(model.param[u][23:0]) <<< 15;
+      reported = model.net_delta[u] + 2 * direction * STEP_MOVE;
+      if (miss < 0) begin
+        residue = random_range(1, 31);
+        miss    = (residue <= 16) ? random_range(1, residue) : random_range(residue - 15, 16);
+      end else if (miss == 0) begin
+        residue = random_range(0, 31);
+      end else begin
+        residue = random_range(miss, miss + 15) % 32;
+      end
+
+      // two steps of at least the threshold, the second always reported
+      fill_push(0, u, 1, ((longint'(residue) - reported) % 32 + 32) % 32);
+      fill_push(0, u, 0, direction * STEP_QUANTITY, 0, 0, 1'b0, 1'b1);
+      fill_push(0, u, 0, direction * STEP_QUANTITY, 0, 0, 1'b0, 1'b1);
+
+      // the move, with fillers of the same slice and of another one
+      if (distance == 1) begin
+        if (miss == 0) begin
+          fill_push(0, u, 2, -direction * longint'(model.param[u][23:0]), 0, 0, 1'b0, 1'b1);
+        end else begin
+          fill_push(0, u, 0, direction * (32768 * multiple + miss), 0, 0, 1'b0, 1'b1);
+        end
+      end else begin
+        whole = (limit - miss) / 32767;
+        rest  = (limit - miss) - whole * 32767;
+        fill_push(0, u, 0, direction * whole, 0, 0, 1'b0, 1'b1);
+        for (int k = 0; k < distance - 2; k++) begin
+          filler = (k % 2 == 0) ? partner : other;
+          fill_push(0, filler, random_range(0, 127), random_long(-100, 100), 0, 0, 1'b0, 1'b1);
+        end
+        fill_push(0, u, 1, direction * rest, 0, 0, 1'b0, 1'b1);
+      end
+      fills_sent();
+      settle();
+    endtask
+
+    // The threshold is 32767 * multiple + near, so that one fill can also
+    // miss it by near.
+    task automatic threshold_sweep(int u, int partner, int other, longint multiple, int near);
+      int misses [$];
+      int direction;
+      set_param(u, param_word(32767 * multiple + near, 20, 1, 3, 60, 120));
+      greeks_send(greeks_beat(u, 0, 32767, 7, 1, -5, -32768, 3, -1, 1));
+
+      // net delta near one end of its range
+      for (int k = 0; k < 112; k++) begin
+        fill_push(0, u, 0, ((u % 2 == 0) ? 1 : -1) * STEP_QUANTITY, 0, 0, 1'b0, k > 0);
+      end
+      fills_sent();
+      settle();
+
+      for (int distance = 1; distance <= 6; distance++) begin
+        if (distance == 1) begin
+          misses = '{0, near};
+        end else begin
+          misses = '{0, 1, -1, 16};
+        end
+        for (int round = 0; round < 2; round++) begin
+          foreach (misses[k]) begin
+            direction = ((k + round) % 2 == 0) ? 1 : -1;
+            threshold_case(u, partner, other, distance, misses[k], direction, multiple);
+          end
+        end
+      end
+    endtask
+
     task automatic test_limits();
       bit [31:0] status;
       axil_write(ADDR_EPOCH_LEN, 16'hFFFF);
@@ -2138,6 +2240,12 @@ module hda_tb;
       fill_push(1, 4, 0, -8388608);
       fills_sent();
       settle();
+
+      // the same at every distance from the last report, in every slice
+      for (int k = 0; k < 4; k++) begin
+        threshold_sweep(96 + k, 100 + k, 104 + (k + 1) % 4, random_range(128, 255), random_range(1, 16));
+      end
+      last_accept_edge[0] = -1;
 
       // a saturation after the clear sets the flag again, and a core reset keeps it
       fill_push(0, 1, 9, 8388607);
