@@ -1,6 +1,6 @@
 # ============================================================================
 # stage.tcl
-# Load and save helpers shared by the layout stages
+# Load and save procedures of the layout stages
 # ============================================================================
 
 # Every stage starts from the database of the one before, so that any stage
