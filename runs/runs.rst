@@ -20,6 +20,7 @@ R04    084a3ed     A0 top        bench                  n/a       n/a        n/a
 R05    ec1b452     slice         placement              +10.0     0          n/a     n/a       n/a    13,611
 R05    ec1b452     A0 top        placement              +10.1     0          n/a     n/a       n/a    94,670
 R05    ec1b452     B0 top        placement              -9.5      -15.1      n/a     n/a       n/a    94,468
+R06    962f972     A0 top        mutants                n/a       n/a        n/a     n/a       n/a    n/a
 =====  ==========  ============  =====================  ========  =========  ======  ========  =====  ===========
 
 Runs marked "working" ran on RTL that was being changed between commits.
@@ -34,3 +35,4 @@ Records
 - r03_top_placement.rst: top outlines, the north strip and A0 timing
 - r04_first_bench.rst: first bench run, report-credit stalls and the epoch restart
 - r05_integrated_flow.rst: integrated RTL through placement at every level
+- r06_mutants.rst: mutant survivors and the tests that now catch them

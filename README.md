@@ -43,15 +43,11 @@ measured.
 
 ## Open items
 
-- Mutants pass the sign-off bars. Of the five survivors of the run on
-  ec1b452, two (a bit of the hedge lane's threshold comparison and the
-  enable of the intensity row-flag clock gate) are now caught by the limits
-  and epochs runs. Three remain, for which no effect at the ports was found
-  by reading the design, with no proof yet: a Greeks bank's chip enable held
-  on (extra idle reads into a clock-gated register), a slice clock gate's
-  test enable held on (extra loads of stages that are not valid), and the
-  epoch counter's armed flag cleared at the restart (no cycle arises in
-  which it matters).
+- Mutants pass the sign-off bars (R06). Two survivors remain, for which no
+  effect at the ports was found by reading the design, with no proof yet: a
+  slice clock gate's test enable held on (extra loads of stages that are not
+  valid) and the epoch counter's armed flag cleared at the restart (no cycle
+  arises in which it matters).
 - Scan flops are swapped and stitched in the slice (two chains of 3,968
   flops) but not yet at the top.
 - The slice has no timing views yet, so paths between the top and the slices
