@@ -14,7 +14,7 @@ Both runs passed the bars. The survivors are listed below.
 Survivor                                                    ec1b452     962f972
 ==========================================================  ==========  ==========
 Hedge lane threshold comparison, one bit stuck at 1         survived    caught
-Greeks bank chip enable stuck at 1                          survived    set aside
+Greeks bank chip enable stuck at 1                          survived    not listed
 Slice clock-gate test enable stuck at 1                     survived    survived
 Intensity row-flag clock-gate enable inverted               survived    caught
 Epoch counter armed flag cleared at the restart             survived    survived
@@ -29,6 +29,8 @@ epochs run writes rows and reads them again 512 and 515 epochs later with the
 slices idle between, where only the row flags keep the nine-bit stamp from
 wrapping.
 
+The Greeks enable was not among the survivors of the second run, which the
+check reports when it sets a RAM pin change aside or replaces a mutant.
 Reading the design found no port-visible effect of the two remaining
 survivors. A clock gate held open only reloads pipeline stages that are not
 valid, and the armed flag only matters in a cycle after the epoch restart in
