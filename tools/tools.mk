@@ -11,11 +11,12 @@ PNR          ?= laypnr
 SIM          ?= poppy
 EQUIV        ?= eqcheck
 
-THREADS      ?= 6
+THREADS      ?= 8
 
 SYNTH_SCRIPT  = tools/synth.tcl
 SYNTH_RUN     = $(SYNTH) $(SYNTH_SCRIPT)
 PNR_RUN       = $(PNR) -exit -no_splash -threads $(THREADS)
+PNR_HOOKS     = tools/hooks
 SIM_RUN       = $(SIM) sim
 EQUIV_RUN     = $(EQUIV) --config
 
@@ -30,6 +31,7 @@ KIT_LEF_DIR   = $(PLATFORM_DIR)/lef
 VT_FLAVOURS  ?= L R SL
 CORNER_SLOW   = SS
 CORNER_FAST   = FF
+PYTHON_EXE   ?= python3
 
 vt_libs = $(foreach vt,$(VT_FLAVOURS),\
             $(KIT_LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
@@ -43,6 +45,7 @@ LIBS_FAST     = $(call vt_libs,$(CORNER_FAST))
 
 TECH_LEF      = $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef
 CELL_LEFS     = $(foreach vt,$(VT_FLAVOURS),$(KIT_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+KIT_GDS       = $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 PRIMARY_VT    = $(firstword $(VT_FLAVOURS))
 
