@@ -32,6 +32,7 @@ TOP_SYNTH_DIR   = build/flow/synth/hda_top
 TOP_RTL         = $(sort $(wildcard rtl/lib/*.v)) $(sort $(wildcard rtl/top/*.v)) rtl/slice/hda_slice.v
 TOP_MACROS      = fakeram7_128x64 fakeregfile_32x46
 TOP_MACRO_LIBS  = $(foreach m,$(TOP_MACROS),$(KIT_LIB_DIR)/$(m).lib)
+TOP_MACRO_LEFS  = $(foreach m,$(TOP_MACROS),$(KIT_LEF_DIR)/$(m).lef)
 
 STAMP_FILES_top_synth    = $(TOP_RTL) constraints/hda_top.func.sdc $(SYNTH_SCRIPT)
 STAMP_SETTINGS_top_synth = $(LIBS_SLOW) $(TOP_MACRO_LIBS) $(SYNTH_DONT_USE) $(SYNTH_EFFORT) $(SYNTH_FIGURES)
@@ -52,6 +53,8 @@ $(TOP_SYNTH_DIR)/hda_top.v: $(STAMP_DIR)/top_synth.md5
 top-synth: $(TOP_SYNTH_DIR)/hda_top.v
 
 include flow/top.mk
+include tools/checks_sim.mk
+include checks/checks.mk
 
 .PHONY: top-synth synth place bench mutants early floorplan-check floorplan-check-bad ci clean
 

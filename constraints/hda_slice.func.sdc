@@ -36,19 +36,22 @@ set_case_analysis 0 [get_ports scan_en]
 # Port environment
 # ----------------------------------------------------------------------------
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-set_load 5 [all_outputs]
+# Each output drives the wire across the band to a top register
+set_load 30 [all_outputs]
 
 # ----------------------------------------------------------------------------
 # Interface to the top, clk
 # ----------------------------------------------------------------------------
 # Every port is registered on both sides, so one hop of 640 ps is shared.
-# The top keeps 440 ps for its register and the wire across the band, and the
-# slice keeps 200 ps between its pin and its own register.
+# Outputs leave the top 440 ps for the wire across the band and its register.
+# Inputs leave the slice 280 ps, because the fill and write clock gates take
+# their enables straight from the pins, and a gate's clock leads the
+# registers behind it by the depth of its own branch.
 set slice_inputs [get_ports {rst_n fill_* prm_word* gwr_* cfg_* scan_in*}]
 set slice_outputs [get_ports {req_* pos_* scan_out*}]
 
 set outside [at_mean_arrival clk]
-set_input_delay  {*}$outside -max 440 $slice_inputs
+set_input_delay  {*}$outside -max 360 $slice_inputs
 set_input_delay  {*}$outside -min 0   $slice_inputs
 set_output_delay {*}$outside -max 440 $slice_outputs
 set_output_delay {*}$outside -min 0   $slice_outputs

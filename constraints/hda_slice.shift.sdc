@@ -37,7 +37,8 @@ set_case_analysis 1 [get_ports scan_en]
 # Port environment
 # ----------------------------------------------------------------------------
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-set_load 5 [all_outputs]
+# Each output drives the wire across the band to a top register
+set_load 30 [all_outputs]
 
 # ----------------------------------------------------------------------------
 # Interface to the top, scan_clk

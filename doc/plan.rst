@@ -178,13 +178,17 @@ functional mode the scan data pins keep the south edge's 320 ps.
 
 Every slice port is registered inside the slice, and the top drives and
 receives each one from a flip-flop across the band, so each path between the
-levels is one flop-to-flop hop. The top takes 440 ps of the period for its
-clock-to-output (60 to 90 ps) and up to about 350 ps of buffered wire across
-the band. The slice keeps 200 ps for its own register's setup or
-clock-to-output, the 19 ps uncertainty and up to about 60 um of wire with one
-buffer. The slice's input and output delays are therefore 440 ps, with a
-minimum of 0 that leaves the top's clock-to-output as margin for skew between
-the two trees.
+levels is one flop-to-flop hop. On slice outputs the top takes 440 ps of the
+period for up to about 350 ps of buffered wire across the band and its own
+register's setup, and the slice keeps 200 ps for its clock-to-output (60 to
+90 ps), the 19 ps uncertainty and up to about 60 um of wire with one buffer.
+On slice inputs the top takes 360 ps and the slice keeps 280 ps. The fill and
+Greeks write clock gates take their enables straight from the pins, and after
+the clock tree a gate's clock leads the registers behind it by the depth of
+its own branch, so in the first routed slice (run R07) 200 ps left the write
+gate's enable short by 54 ps. The slice's input delays are therefore
+360 ps and its output delays 440 ps, each with a minimum of 0 that leaves the
+top's clock-to-output as margin for skew between the two trees.
 
 The budget of ``rq_tready`` leaves 205 ps after the derated launch, so ready
 updates only the output buffer's read pointer and two valid bits. The request
@@ -256,7 +260,11 @@ B0 removes the north strip. The die keeps its width, its south, west and east
 pins and its slice positions. The report side of the hedge monitor moves into
 the band, and the
 north pins keep their order and x offsets on the lowered edge. The band is
-sized in A0 so that B0 holds all top logic at no more than 70% utilization.
+sized in A0 so that B0 holds all top logic, scan flip-flops included, at no
+more than 62% utilization before the clock tree and repair. At 70% with one
+site of padding on each cell, the first routed pass (run R13) found 104% of
+the band's free rows taken in A0, so the padding was dropped and the limit
+lowered.
 
 The first estimate was a slice of about 181 x 152 um (72,000 cells at about
 0.13 um2, 9% for scan flip-flops and 6,950 um2 of macros at 62%) and a die of

@@ -25,9 +25,11 @@ slice_env = PLATFORM_DIR=$(PLATFORM_DIR) \
             LAYOUT_SDC=$(SLICE_SDC) \
             LAYOUT_LIBS="$(LIBS_SLOW) $(SLICE_MACRO_LIBS)" \
             LAYOUT_LEFS="$(TECH_LEF) $(CELL_LEFS) $(SLICE_MACRO_LEFS)" \
-            LAYOUT_VT=$(PRIMARY_VT)
+            LAYOUT_VT=$(PRIMARY_VT) \
+            LAYOUT_HOOKS=$(PNR_HOOKS)
 
-.PHONY: slice-synth slice-floorplan slice-pdn slice-scan slice-place slice-report slice-abstract slice-early slice-clean
+.PHONY: slice-synth slice-floorplan slice-pdn slice-scan slice-place slice-cts slice-route slice-final
+.PHONY: slice-report slice-abstract slice-views slice-gds slice-early slice-clean slice-picture
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -52,36 +54,81 @@ slice-synth: $(SLICE_NETLIST)
 # ----------------------------------------------------------------------------
 # Layout stages, each from the saved database of the one before
 # ----------------------------------------------------------------------------
-$(SLICE_DIR)/1_floorplan.odb: $(SLICE_NETLIST) flow/slice/floorplan.tcl $(SLICE_COMMON)
+# A stage is redone when the content of its script, the shared procedures,
+# its settings or the database before it changes. Results also follow the
+# thread count, which stays at the default of tools.mk for every run.
+LAYOUT_COMMON = flow/common/libraries.tcl flow/common/stage.tcl
+
+# Stages from the clock tree on repair hold at the fast corner too
+slice_env_corners = $(slice_env) LAYOUT_LIBS_FAST="$(LIBS_FAST) $(SLICE_MACRO_LIBS)"
+
+# $(1) stage, $(2) script, $(3) input, $(4) settings, $(5) other procedures
+define slice_stage
+STAMP_FILES_slice_$(1)    = flow/slice/$(2).tcl $(LAYOUT_COMMON) $(5) $(3)
+STAMP_SETTINGS_slice_$(1) = $$($(4))
+$(STAMP_DIR)/slice_$(1).md5: $(3)
+$(SLICE_DIR)/$(1).odb: $(STAMP_DIR)/slice_$(1).md5
 	@mkdir -p $(SLICE_DIR)
-	$(slice_env) $(PNR_RUN) -log $(SLICE_DIR)/1_floorplan.log flow/slice/floorplan.tcl
+	$$($(4)) $(PNR_RUN) -log $(SLICE_DIR)/$(1).log flow/slice/$(2).tcl
+$(SLICE_DIR)/$(1).def $(SLICE_DIR)/$(1).v: $(SLICE_DIR)/$(1).odb ;
+endef
 
-$(SLICE_DIR)/hda_slice.lef: $(SLICE_DIR)/2_pdn.odb
+$(eval $(call slice_stage,1_floorplan,floorplan,$(SLICE_NETLIST),slice_env))
+$(eval $(call slice_stage,2_pdn,pdn,$(SLICE_DIR)/1_floorplan.odb,slice_env))
+$(eval $(call slice_stage,3_scan,scan_swap,$(SLICE_DIR)/2_pdn.odb,slice_env,flow/common/scan.tcl))
+$(eval $(call slice_stage,4_global,global_place,$(SLICE_DIR)/3_scan.odb,slice_env))
+$(eval $(call slice_stage,5_stitch,scan_stitch,$(SLICE_DIR)/4_global.odb,slice_env,flow/common/scan.tcl))
+$(eval $(call slice_stage,6_place,place,$(SLICE_DIR)/5_stitch.odb,slice_env))
+$(eval $(call slice_stage,7_cts,cts,$(SLICE_DIR)/6_place.odb,slice_env_corners,flow/common/clock.tcl))
+$(eval $(call slice_stage,8_groute,global_route,$(SLICE_DIR)/7_cts.odb,slice_env_corners))
+$(eval $(call slice_stage,9_route,detail_route,$(SLICE_DIR)/8_groute.odb,slice_env_corners))
+$(eval $(call slice_stage,10_eco,eco,$(SLICE_DIR)/9_route.odb,slice_env_corners))
+$(eval $(call slice_stage,final,final,$(SLICE_DIR)/10_eco.odb,slice_env_corners))
 
-$(SLICE_DIR)/2_pdn.odb: $(SLICE_DIR)/1_floorplan.odb flow/slice/pdn.tcl $(SLICE_COMMON)
-	$(slice_env) $(PNR_RUN) -log $(SLICE_DIR)/2_pdn.log flow/slice/pdn.tcl
-
-$(SLICE_DIR)/3_scan.odb: $(SLICE_DIR)/2_pdn.odb flow/slice/scan_swap.tcl $(SLICE_COMMON)
-	$(slice_env) $(PNR_RUN) -log $(SLICE_DIR)/3_scan.log flow/slice/scan_swap.tcl
-
-$(SLICE_DIR)/4_global.odb: $(SLICE_DIR)/3_scan.odb flow/slice/global_place.tcl $(SLICE_COMMON)
-	$(slice_env) $(PNR_RUN) -log $(SLICE_DIR)/4_global.log flow/slice/global_place.tcl
-
-$(SLICE_DIR)/5_stitch.odb: $(SLICE_DIR)/4_global.odb flow/slice/scan_stitch.tcl $(SLICE_COMMON)
-	$(slice_env) $(PNR_RUN) -log $(SLICE_DIR)/5_stitch.log flow/slice/scan_stitch.tcl
-
-$(SLICE_DIR)/6_place.odb: $(SLICE_DIR)/5_stitch.odb flow/slice/place.tcl $(SLICE_COMMON)
-	$(slice_env) $(PNR_RUN) -log $(SLICE_DIR)/6_place.log flow/slice/place.tcl
+$(SLICE_DIR)/final.spef: $(SLICE_DIR)/final.odb ;
 
 $(SLICE_DIR)/reports/6_place.summary.rpt: $(SLICE_DIR)/6_place.odb flow/slice/report.tcl
 	$(slice_env) $(PNR_RUN) -log $(SLICE_DIR)/6_report.log flow/slice/report.tcl
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+# One session a corner, each with that corner's libraries alone
+SLICE_VIEW_CORNERS = SS TT FF
+
+$(SLICE_DIR)/hda_slice_%.lib: $(SLICE_DIR)/final.odb flow/slice/views.tcl $(SLICE_SDC)
+	$(slice_env) LAYOUT_LIBS="$(call vt_libs,$*) $(SLICE_MACRO_LIBS)" \
+	  VIEW_CORNER=$* VIEW_ABSTRACT_CORNER=$(CORNER_SLOW) \
+	  $(PNR_RUN) -log $(SLICE_DIR)/views_$*.log flow/slice/views.tcl
+
+$(SLICE_DIR)/hda_slice.lef: $(SLICE_DIR)/hda_slice_$(CORNER_SLOW).lib ;
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+# The layer file lists the LEFs relative to the DEF's folder, so it is
+# written there.
+$(SLICE_DIR)/final.gds: $(SLICE_DIR)/final.def
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(SLICE_DIR)/klayout.lyt \
+	  --lef-files $(TECH_LEF) $(CELL_LEFS) $(SLICE_MACRO_LEFS) --reference-dir $(SLICE_DIR) \
+	  > $(SLICE_DIR)/gds.log 2>&1
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=hda_slice -rd in_def=$< \
+	  -rd in_files="$(KIT_GDS)" -rd seal_file= -rd out_file=$@ \
+	  -rd tech_file=$(SLICE_DIR)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py >> $(SLICE_DIR)/gds.log 2>&1 || (tail -20 $(SLICE_DIR)/gds.log; exit 1)
 
 slice-floorplan: $(SLICE_DIR)/1_floorplan.odb
 slice-pdn:       $(SLICE_DIR)/2_pdn.odb
 slice-scan:      $(SLICE_DIR)/3_scan.odb
 slice-place:     $(SLICE_DIR)/6_place.odb
+slice-cts:       $(SLICE_DIR)/7_cts.odb
+slice-route:     $(SLICE_DIR)/9_route.odb
+slice-final:     $(SLICE_DIR)/final.odb
 slice-report:    $(SLICE_DIR)/reports/6_place.summary.rpt
 slice-abstract:  $(SLICE_DIR)/hda_slice.lef
+slice-views:     $(foreach c,$(SLICE_VIEW_CORNERS),$(SLICE_DIR)/hda_slice_$(c).lib)
+slice-gds:       $(SLICE_DIR)/final.gds
 
 # ----------------------------------------------------------------------------
 # Early sign-off on the placed slice

@@ -10,8 +10,11 @@ TOP_DIR        = build/flow/top
 TOP_NETLIST   ?= build/flow/synth/hda_top/hda_top.v
 TOP_SDC       ?= constraints/hda_top.func.sdc
 TOP_SLICE_LEF ?= build/flow/slice/hda_slice.lef
-TOP_SLICE_LIB ?=
-TOP_FLOW       = $(wildcard flow/top/*.tcl)
+TOP_SLICE_LIB ?= build/flow/slice/hda_slice_$(CORNER_SLOW).lib
+TOP_SLICE_LIB_FAST ?= build/flow/slice/hda_slice_$(CORNER_FAST).lib
+TOP_SLICE_GDS ?= build/flow/slice/final.gds
+TOP_SLICE_SCAN ?= build/flow/slice/reports/scan_chains.rpt
+TOP_FLOW       = $(wildcard flow/top/*.tcl) $(wildcard flow/common/*.tcl)
 TOP_REVISIONS  = a0 b0
 
 # Settings read by the layout scripts
@@ -19,13 +22,16 @@ export TOP_NETLIST
 export TOP_SDC
 export SLICE_LEF = $(TOP_SLICE_LEF)
 export SLICE_LIB = $(TOP_SLICE_LIB)
+export SLICE_LIB_FAST = $(TOP_SLICE_LIB_FAST)
+export SLICE_SCAN_REPORT = $(TOP_SLICE_SCAN)
 export TOP_PRIMARY_VT = $(PRIMARY_VT)
 
 # Each recipe sets the revision and the results folder from the target's path.
 top_env = REVISION=$(notdir $(@D)) TOP_RESULTS=$(@D) THREADS=$(THREADS)
 
 .PHONY: top-floorplan top-pdn top-pins top-place top-sources top-pictures top-check top-clean
-.PHONY: $(foreach r,$(TOP_REVISIONS),top-$(r)-floorplan top-$(r)-place)
+.PHONY: top-cts top-route top-final top-gds
+.PHONY: $(foreach r,$(TOP_REVISIONS),top-$(r)-floorplan top-$(r)-place top-$(r)-final)
 
 # ----------------------------------------------------------------------------
 # Layout stages
@@ -40,8 +46,32 @@ $(TOP_DIR)/%/2_pdn.odb: $(TOP_DIR)/%/1_floorplan.odb
 $(TOP_DIR)/%/3_pins.odb: $(TOP_DIR)/%/2_pdn.odb
 	$(top_env) $(PNR_RUN) -log $(@D)/3_pins.log flow/top/pins.tcl
 
-$(TOP_DIR)/%/4_place.odb: $(TOP_DIR)/%/3_pins.odb
+$(TOP_DIR)/%/4_place.odb: $(TOP_DIR)/%/3_pins.odb $(TOP_SLICE_LIB) $(TOP_SLICE_SCAN)
 	$(top_env) $(PNR_RUN) -log $(@D)/4_place.log flow/top/place.tcl
+
+$(TOP_DIR)/%/5_cts.odb: $(TOP_DIR)/%/4_place.odb $(TOP_SLICE_LIB_FAST)
+	$(top_env) $(PNR_RUN) -log $(@D)/5_cts.log flow/top/cts.tcl
+
+$(TOP_DIR)/%/6_groute.odb: $(TOP_DIR)/%/5_cts.odb
+	$(top_env) $(PNR_RUN) -log $(@D)/6_groute.log flow/top/global_route.tcl
+
+$(TOP_DIR)/%/7_route.odb: $(TOP_DIR)/%/6_groute.odb
+	$(top_env) $(PNR_RUN) -log $(@D)/7_route.log flow/top/detail_route.tcl
+
+$(TOP_DIR)/%/final.odb: $(TOP_DIR)/%/7_route.odb
+	$(top_env) $(PNR_RUN) -log $(@D)/final.log flow/top/final.tcl
+
+# The layer file lists the LEFs relative to the DEF's folder, so it is
+# written there.
+$(TOP_DIR)/%/final.gds: $(TOP_DIR)/%/final.def $(TOP_SLICE_GDS)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(@D)/klayout.lyt \
+	  --lef-files $(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEFS) $(TOP_SLICE_LEF) --reference-dir $(@D) \
+	  > $(@D)/gds.log 2>&1
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=hda_top -rd in_def=$< \
+	  -rd in_files="$(KIT_GDS) $(TOP_SLICE_GDS)" -rd seal_file= -rd out_file=$@ \
+	  -rd tech_file=$(@D)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py >> $(@D)/gds.log 2>&1 || (tail -20 $(@D)/gds.log; exit 1)
 
 $(TOP_DIR)/%/power_sources.toml: $(TOP_DIR)/%/2_pdn.odb
 	$(top_env) $(PNR_RUN) -log $(@D)/power_sources.log flow/top/sources.tcl
@@ -49,15 +79,24 @@ $(TOP_DIR)/%/power_sources.toml: $(TOP_DIR)/%/2_pdn.odb
 $(TOP_DIR)/%/1_floorplan.def: $(TOP_DIR)/%/1_floorplan.odb ;
 $(TOP_DIR)/%/3_pins.def: $(TOP_DIR)/%/3_pins.odb ;
 $(TOP_DIR)/%/4_place.def: $(TOP_DIR)/%/4_place.odb ;
+$(TOP_DIR)/%/4_place.v: $(TOP_DIR)/%/4_place.odb ;
+$(TOP_DIR)/%/final.def: $(TOP_DIR)/%/final.odb ;
+$(TOP_DIR)/%/final.v: $(TOP_DIR)/%/final.odb ;
+$(TOP_DIR)/%/final.spef: $(TOP_DIR)/%/final.odb ;
 
 top-floorplan: $(foreach r,$(TOP_REVISIONS),$(TOP_DIR)/$(r)/1_floorplan.odb)
 top-pdn:       $(foreach r,$(TOP_REVISIONS),$(TOP_DIR)/$(r)/2_pdn.odb)
 top-pins:      $(foreach r,$(TOP_REVISIONS),$(TOP_DIR)/$(r)/3_pins.odb)
 top-place:     $(foreach r,$(TOP_REVISIONS),$(TOP_DIR)/$(r)/4_place.odb)
 top-sources:   $(foreach r,$(TOP_REVISIONS),$(TOP_DIR)/$(r)/power_sources.toml)
+top-cts:       $(foreach r,$(TOP_REVISIONS),$(TOP_DIR)/$(r)/5_cts.odb)
+top-route:     $(foreach r,$(TOP_REVISIONS),$(TOP_DIR)/$(r)/7_route.odb)
+top-final:     $(foreach r,$(TOP_REVISIONS),$(TOP_DIR)/$(r)/final.odb)
+top-gds:       $(foreach r,$(TOP_REVISIONS),$(TOP_DIR)/$(r)/final.gds)
 
 $(foreach r,$(TOP_REVISIONS),top-$(r)-floorplan): top-%-floorplan: $(TOP_DIR)/%/3_pins.odb
 $(foreach r,$(TOP_REVISIONS),top-$(r)-place): top-%-place: $(TOP_DIR)/%/4_place.odb
+$(foreach r,$(TOP_REVISIONS),top-$(r)-final): top-%-final: $(TOP_DIR)/%/final.gds
 
 # ----------------------------------------------------------------------------
 # Pictures

@@ -8,7 +8,7 @@ patience = 2
 
 [files]
 synth = "build/flow/synth/hda_slice/hda_slice.v"
-def   = "build/flow/slice/6_place.def"
+def   = "build/flow/slice/final.def"
 gds   = "build/flow/slice/final.gds"
 
 # ----------------------------------------------------------------------------
@@ -56,12 +56,13 @@ reason = "scan flip-flops are swapped and chains stitched after placement"
 # Port budgets of the project's own, from the top floorplan
 # ----------------------------------------------------------------------------
 # Every slice port is registered inside the slice, and the top drives and
-# receives it from a flop across the band: the top takes 440 ps of the
-# period for its clock-to-output and the band wire, the slice keeps 200 ps.
+# receives it from a flop across the band. Inputs give the top 360 ps and
+# the slice 280 ps, since two clock gates take their enables from the pins.
+# Outputs give the top 440 ps and the slice 200 ps.
 [[timing.port]]
 name     = ["rst_n", "fill_*", "prm_word", "gwr_*", "cfg_*", "scan_in"]
 modes    = ["func"]
-input_ns = [0.0, 0.440]
+input_ns = [0.0, 0.360]
 
 [[timing.port]]
 name      = ["req_*", "pos_*", "scan_out"]
@@ -82,4 +83,4 @@ output_ns = [0.0, 2.0]
 [[timing.port]]
 name    = ["*"]
 driver  = "BUFx4_ASAP7_75t_R"
-load_ff = 5.0
+load_ff = 30.0

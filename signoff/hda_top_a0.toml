@@ -11,7 +11,7 @@ related_clocks = [["clk", "axil_clk"]]
 
 [files]
 synth = "build/flow/synth/hda_top/hda_top.v"
-def   = "build/flow/top/a0/4_place.def"
+def   = "build/flow/top/a0/final.def"
 gds   = "build/flow/top/a0/final.gds"
 
 # ----------------------------------------------------------------------------

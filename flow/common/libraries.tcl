@@ -6,8 +6,21 @@
 foreach lef $::env(LAYOUT_LEFS) {
     read_lef $lef
 }
-foreach lib $::env(LAYOUT_LIBS) {
-    read_liberty $lib
+
+# Stages from the clock tree on repair hold at the fast corner too. The SRAMs
+# have one view, which serves both corners.
+if {[info exists ::env(LAYOUT_LIBS_FAST)] && $::env(LAYOUT_LIBS_FAST) ne ""} {
+    define_corners slow fast
+    foreach lib $::env(LAYOUT_LIBS) {
+        read_liberty -corner slow $lib
+    }
+    foreach lib $::env(LAYOUT_LIBS_FAST) {
+        read_liberty -corner fast $lib
+    }
+} else {
+    foreach lib $::env(LAYOUT_LIBS) {
+        read_liberty $lib
+    }
 }
 
 # Weak cells, flops without a scan twin and falling-edge scan flops stay out

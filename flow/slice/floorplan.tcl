@@ -173,7 +173,10 @@ lassign [outline $core] width height
 # ----------------------------------------------------------------------------
 # Final outline, macros and taps
 # ----------------------------------------------------------------------------
-initialize_floorplan -site $site -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height]
+# The die stands two rows above the core at the pin edge. The grid's straps
+# end at the core, so they stay clear of the pins on M5.
+set pin_margin [expr {2 * $row_height}]
+initialize_floorplan -site $site -die_area [list 0 0 $width [expr {$height + $pin_margin}]] -core_area [list 0 0 $width $height]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 place_columns $width
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
@@ -204,7 +207,7 @@ foreach inst [$block getInsts] {
 }
 set taps    [expr {$tap_count * $tap_area}]
 set reached [expr {100.0 * ($cell_area + $macro_area + $taps) / ($width * $height)}]
-puts [format "Slice outline      %.3f x %.3f um" $width $height]
+puts [format "Slice outline      %.3f x %.3f um" $width [expr {$height + $pin_margin}]]
 puts [format "Cells with scan    %.1f um2" $cell_area]
 puts [format "Macros             %.1f um2" $macro_area]
 puts [format "Taps               %d, %.1f um2" $tap_count $taps]

@@ -50,4 +50,3 @@ add_pdn_connect -grid sram -layers {M4 M5}
 pdngen
 
 save_stage 2_pdn
-write_abstract_lef $::env(LAYOUT_DIR)/hda_slice.lef

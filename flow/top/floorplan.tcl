@@ -255,11 +255,6 @@ tapcell -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $row_halo -halo_width_y $row_halo \
   -row_min_width $row_min_width
 
-# Flops are swapped for scan flops here, once the rows exist.
-if {[info exists ::env(SCAN_SWAP_TCL)] && $::env(SCAN_SWAP_TCL) ne ""} {
-  source $::env(SCAN_SWAP_TCL)
-}
-
 # ----------------------------------------------------------------------------
 # Record
 # ----------------------------------------------------------------------------

@@ -5,8 +5,18 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 
-foreach lib $lib_files {
-  read_liberty $lib
+if {[info exists both_corners] && $both_corners} {
+  define_corners slow fast
+  foreach lib $lib_files {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $lib_files_fast {
+    read_liberty -corner fast $lib
+  }
+} else {
+  foreach lib $lib_files {
+    read_liberty $lib
+  }
 }
 
 if {[info exists stage_input]} {
@@ -19,8 +29,17 @@ if {[info exists stage_input]} {
   link_design hda_top
 }
 
-read_sdc $sdc_file
+# Behind the clock tree the port budgets count from its mean arrival, which
+# the constraints measure as they are read.
 source $platform/setRC.tcl
+set ::clock_tree_built [expr {[info exists tree_built] && $tree_built}]
+if {$::clock_tree_built} {
+  estimate_parasitics -placement
+}
+read_sdc $sdc_file
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
 set_layer_rc -layer M8 -resistance $m8_resistance
 set_layer_rc -layer M9 -resistance $m9_resistance
 set_dont_use $dont_use_cells
@@ -32,6 +51,7 @@ proc um {dbu} { return [ord::dbu_to_microns $dbu] }
 proc dbu {um} { return [ord::microns_to_dbu $um] }
 
 proc write_stage {name} {
-  write_db  $::results/$name.odb
-  write_def $::results/$name.def
+  write_db      $::results/$name.odb
+  write_def     $::results/$name.def
+  write_verilog $::results/$name.v
 }

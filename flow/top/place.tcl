@@ -9,16 +9,46 @@ source [file join [file dirname [info script]] load.tcl]
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 
 # ----------------------------------------------------------------------------
+# Scan flip-flops
+# ----------------------------------------------------------------------------
+source flow/common/scan.tcl
+scan_swap $block [$block findNet scan_en]
+global_connect
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 global_placement -timing_driven -density $place_density \
   -pad_left $place_pad -pad_right $place_pad
 write_stage 4_1_global
 
-# Scan chains are stitched by location once the cells have their places.
-if {[info exists ::env(SCAN_STITCH_TCL)] && $::env(SCAN_STITCH_TCL) ne ""} {
-  source $::env(SCAN_STITCH_TCL)
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+# The top's own flops form chains 0 and 1, west half and east half, each
+# starting and ending at the south edge where the scan pins are. Chains 2 to
+# 9 are the slices' own, two through each slice in order.
+file mkdir $results/reports
+set chain_report $results/reports/scan_chains.rpt
+scan_stitch $block 2 0 10.0 south $chain_report
+global_connect
+
+set slice_chains [open $slice_chain_report]
+set lengths {}
+foreach line [split [read $slice_chains] "\n"] {
+  if {[scan $line "chain %d %d" index flops] == 2} {
+    dict set lengths $index $flops
+  }
 }
+close $slice_chains
+set report [open $chain_report a]
+for {set slice 0} {$slice < 4} {incr slice} {
+  foreach index {0 1} {
+    set port [expr {2 + 2 * $slice + $index}]
+    puts $report "chain $port [dict get $lengths $index] scan_in\[$port\] scan_out\[$port\]"
+  }
+}
+close $report
 
 # ----------------------------------------------------------------------------
 # Repair and legalization
@@ -33,6 +63,7 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 detailed_placement

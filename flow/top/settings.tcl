@@ -21,6 +21,8 @@ set netlist    [setting TOP_NETLIST build/flow/synth/hda_top/hda_top.v]
 set sdc_file   [setting TOP_SDC constraints/hda_top.func.sdc]
 set slice_lef  [setting SLICE_LEF build/flow/slice/hda_slice.lef]
 set slice_lib  [setting SLICE_LIB ""]
+set slice_lib_fast [setting SLICE_LIB_FAST ""]
+set slice_chain_report [setting SLICE_SCAN_REPORT build/flow/slice/reports/scan_chains.rpt]
 set results    [setting TOP_RESULTS build/flow/top/$revision]
 set threads    [setting THREADS 4]
 
@@ -34,7 +36,7 @@ if {$revision ni {a0 b0}} {
 set aspect_ratio    1.05
 set strip_fraction  0.06
 set channel_max     12.0
-set band_util_max   0.70
+set band_util_max   0.62
 set grid_y          0.27
 
 # Macro x positions step by 0.432 um, the least multiple of the site width
@@ -119,9 +121,9 @@ set north_pins       {hr_*}
 set min_layer        M2
 set max_layer        M7
 set place_density    0.62
-set place_pad        1
+set place_pad        0
 set repair_rounds    3
-set dont_use_cells   {*x1p*_ASAP7* *xp*_ASAP7* SDFL* DFFHQx4* DFFASRHQN* DFFL* ICG*}
+set dont_use_cells   {*x1p*_ASAP7* *xp*_ASAP7* SDFL* DFFHQx4* DFFASRHQN* DFFL* ICG*DC_ASAP7*}
 
 # ----------------------------------------------------------------------------
 # Libraries
@@ -136,16 +138,24 @@ set lef_files [list \
   $platform/lef/$bank_cell.lef \
   $slice_lef]
 
-set lib_files {}
-foreach vt {RVT LVT SLVT} {
-  lappend lib_files \
-    $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
-    $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib \
-    $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+proc corner_libs {corner slice_view} {
+  global lib_dir param_cell bank_cell
+  set files {}
+  foreach vt {RVT LVT SLVT} {
+    lappend files \
+      $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+      $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib \
+      $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+  }
+  lappend files $lib_dir/$param_cell.lib $lib_dir/$bank_cell.lib
+  if {$slice_view ne ""} {
+    lappend files $slice_view
+  }
+  return $files
 }
-lappend lib_files $lib_dir/$param_cell.lib $lib_dir/$bank_cell.lib
-if {$slice_lib ne ""} {
-  lappend lib_files $slice_lib
-}
+
+# Stages from the clock tree on repair hold at the fast corner too
+set lib_files      [corner_libs SS $slice_lib]
+set lib_files_fast [corner_libs FF $slice_lib_fast]

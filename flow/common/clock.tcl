@@ -1,0 +1,202 @@
+# ============================================================================
+# clock.tcl
+# SRAM clock pins moved from the root to tree leaves
+# ============================================================================
+
+# The tree builder would put the SRAMs on a macro tree of their own, clocked
+# well ahead of the flops around them. Their clock pins are taken off the
+# clock net before the tree is built and joined to the tree grown from the
+# net that they came from afterwards.
+proc sram_clock_pins {block skip_masters} {
+    set pins {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock] || [$master getName] in $skip_masters} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getName] in {clk rclk wclk}} {
+                lappend pins [list $iterm [$iterm getNet]]
+                $iterm disconnect
+            }
+        }
+    }
+    return $pins
+}
+
+# Leaf nets below a root: nets that reach scan flops, found through the
+# buffers and inverters of the tree but not through clock gates.
+proc tree_leaves {root} {
+    set leaves {}
+    set queue  [list $root]
+    set seen   {}
+    while {[llength $queue]} {
+        set net   [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {[dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        set is_leaf 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst   [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match SDFH* $master]} {
+                set is_leaf 1
+            } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend queue [$output getNet]
+                    }
+                }
+            }
+        }
+        if {$is_leaf} {
+            lappend leaves $net
+        }
+    }
+    return $leaves
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# Each SRAM gets a buffer of its own beside its clock pins, driven from the
+# net that feeds the nearest leaf buffer, so that it is clocked at the same
+# depth as the flops without loading their leaf net.
+proc hang_sram_clocks {pins buffer_master} {
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster $buffer_master]
+    set by_inst {}
+    foreach entry $pins {
+        lassign $entry iterm root
+        dict lappend by_inst [[$iterm getInst] getName] $entry
+    }
+
+    set count 0
+    dict for {name entries} $by_inst {
+        lassign [lindex $entries 0] iterm root
+        lassign [$iterm getAvgXY] found px py
+        set best ""
+        set best_distance 1e18
+        foreach net [tree_leaves $root] {
+            set driver [net_driver $net]
+            if {$driver eq ""} {
+                continue
+            }
+            lassign [[$driver getInst] getLocation] x y
+            set distance [expr {abs($x - $px) + abs($y - $py)}]
+            if {$distance < $best_distance} {
+                set best_distance $distance
+                set best $driver
+            }
+        }
+        if {$best eq ""} {
+            error "no leaf of [$root getName] for $name"
+        }
+        set parent [[[$best getInst] findITerm A] getNet]
+
+        set buffer [odb::dbInst_create $block $master sram_clock_buffer_$count]
+        set net    [odb::dbNet_create $block sram_clock_$count]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $parent
+        [$buffer findITerm Y] connect $net
+        foreach entry $entries {
+            [lindex $entry 0] connect $net
+        }
+        $buffer setLocation [expr {int($px)}] [expr {int($py)}]
+        $buffer setPlacementStatus PLACED
+        puts "$name clock pins -> sram_clock_buffer_$count, beside [[$best getInst] getName]"
+        incr count
+    }
+}
+
+# Mean clock arrival at the registers of one clock, at the slow corner
+proc mean_register_latency {clock} {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival ne "" && $arrival ne "INF"} {
+            set total [expr {$total + $arrival}]
+            incr count
+        }
+    }
+    if {$count == 0} {
+        error "no registers found on clock $clock"
+    }
+    return [expr {$total / $count}]
+}
+
+# The first cell behind a clock port that is no tree buffer (the clock
+# multiplexer at the root), found through the tree's buffers.
+proc root_cell {port} {
+    set net [[[ord::get_db_block] findBTerm $port] getNet]
+    while {1} {
+        set next ""
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[string match BUF* [[$inst getMaster] getName]]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal]} {
+                        set next [$output getNet]
+                    }
+                }
+            } else {
+                return $inst
+            }
+        }
+        if {$next eq ""} {
+            error "no root cell behind $port"
+        }
+        set net $next
+    }
+}
+
+# A chain of buffers between a root cell's output and the tree behind it,
+# placed beside the root cell.
+proc delay_root {root master_name count} {
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    foreach iterm [$root getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set tree [$iterm getNet]
+        }
+    }
+    set head [odb::dbNet_create $block [$tree getName]_delayed_head]
+    $head setSigType CLOCK
+    foreach iterm [$root getITerms] {
+        if {[$iterm isOutputSignal]} {
+            $iterm disconnect
+            $iterm connect $head
+        }
+    }
+    lassign [$root getLocation] x y
+    set from $head
+    for {set stage 0} {$stage < $count} {incr stage} {
+        set buffer [odb::dbInst_create $block $master [$root getName]_delay_$stage]
+        [$buffer findITerm A] connect $from
+        if {$stage == $count - 1} {
+            set to $tree
+        } else {
+            set to [odb::dbNet_create $block [$root getName]_delay_net_$stage]
+            $to setSigType CLOCK
+        }
+        [$buffer findITerm Y] connect $to
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set from $to
+    }
+}

@@ -1,0 +1,75 @@
+# ============================================================================
+# cts.tcl
+# Top clock trees, SRAM clocks and post-tree repair
+# ============================================================================
+
+set stage_input  4_place
+set both_corners 1
+source [file join [file dirname [info script]] load.tcl]
+source flow/common/clock.tcl
+
+set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+
+# ----------------------------------------------------------------------------
+# Trees
+# ----------------------------------------------------------------------------
+# The slices stay on the trees as sinks. Their views carry the latency of
+# their own trees, which the tree builder balances against the top's flops.
+set sram_pins [sram_clock_pins $block [list $slice_cell]]
+
+set_wire_rc -clock -layer M5
+clock_tree_synthesis \
+  -buf_list      {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+  -root_buf      BUFx24_ASAP7_75t_L \
+  -max_skew      20 \
+  -max_sink_slew 45
+
+hang_sram_clocks $sram_pins BUFx12_ASAP7_75t_L
+
+# ----------------------------------------------------------------------------
+# AXI4-Lite clock against the core clock
+# ----------------------------------------------------------------------------
+# The core tree is as deep as the slices' own trees, to which it is balanced,
+# and the AXI4-Lite tree is not. A chain of buffers behind the AXI4-Lite
+# root multiplexer brings its registers to the core registers' mean arrival
+# in both modes, since the scan clock also enters through that multiplexer.
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set axil_root [root_cell s_axil_aclk]
+set chain_cell BUFx4_ASAP7_75t_L
+set stage_delay 25.0
+for {set round 0} {$round < 2} {incr round} {
+  set core_latency [mean_register_latency clk]
+  set axil_latency [mean_register_latency axil_clk]
+  set stages [expr {int(floor(($core_latency - $axil_latency) / $stage_delay))}]
+  puts [format "Mean latency: clk %.1f ps, axil_clk %.1f ps, %d more stages" $core_latency $axil_latency $stages]
+  if {$stages <= 0} {
+    break
+  }
+  delay_root $axil_root $chain_cell $stages
+  set axil_root [$block findInst [$axil_root getName]_delay_[expr {$stages - 1}]]
+  estimate_parasitics -placement
+}
+global_connect
+
+# ----------------------------------------------------------------------------
+# Repair after the tree
+# ----------------------------------------------------------------------------
+detailed_placement
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 5
+repair_timing -hold  -hold_margin 10
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_clock_skew
+report_clock_latency
+report_worst_slack -max
+report_worst_slack -min
+
+write_stage 5_cts

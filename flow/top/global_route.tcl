@@ -1,0 +1,64 @@
+# ============================================================================
+# global_route.tcl
+# Top global routing with repair on routed estimates
+# ============================================================================
+
+set stage_input  5_cts
+set both_corners 1
+set tree_built   1
+source [file join [file dirname [info script]] load.tcl]
+
+file mkdir $results/reports
+
+set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
+set_global_routing_layer_adjustment $min_layer-$max_layer 0.25
+
+# ----------------------------------------------------------------------------
+# SRAM pin edges
+# ----------------------------------------------------------------------------
+# The SRAMs' supply stripes on M4 end level with their signal pins, so an M5
+# keep-out along each pin edge makes the router enter those pins on M4.
+set m5 [$tech findLayer M5]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [$master getName] eq $slice_cell} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$inst getOrient] in {MY R180}} {
+    set x0 [expr {[$box xMax] - [dbu 0.30]}]
+    set x1 [expr {[$box xMax] + [dbu 0.10]}]
+  } else {
+    set x0 [expr {[$box xMin] - [dbu 0.10]}]
+    set x1 [expr {[$box xMin] + [dbu 0.30]}]
+  }
+  odb::dbObstruction_create $block $m5 $x0 [$box yMin] $x1 [$box yMax]
+}
+
+# ----------------------------------------------------------------------------
+# Route and repair
+# ----------------------------------------------------------------------------
+global_route -congestion_iterations 100 -congestion_report_file $results/reports/6_congestion.rpt
+
+estimate_parasitics -global_routing
+# Case analysis holds the scan controls constant, so the timer gives their
+# nets no slew and repair would pass them by. Their trees are repaired with
+# it lifted.
+global_route -start_incremental
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design -slew_margin 20 -cap_margin 10
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+repair_timing -setup -setup_margin 5
+repair_timing -hold  -hold_margin 10
+detailed_placement
+global_route -end_incremental -congestion_report_file $results/reports/6_congestion_repair.rpt
+
+repair_antennas
+check_placement
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+write_stage 6_groute
