@@ -1,0 +1,122 @@
+# ============================================================================
+# equivalence.mk
+# Layout netlists against the RTL with eqcheck
+# ============================================================================
+
+# Included by the root Makefile after tools/tools.mk.
+
+EQUIV_DIR       = build/equiv
+EQUIV_JOBS      = tools/equivalence
+EQUIV_THREADS  ?= 4
+
+# eqcheck's own budget in seconds. A run still going five minutes past it is
+# stopped and fails.
+EQUIV_WALL     ?= 900
+
+# The last netlist of the layout flow at each level, with the synthesis
+# stages of the same run as hints
+EQUIV_SLICE_NETLIST ?= build/flow/slice/final.v
+EQUIV_SLICE_STAGES  ?= build/flow/synth/hda_slice/stages
+EQUIV_A0_NETLIST    ?= build/flow/top/a0/final.v
+EQUIV_B0_NETLIST    ?= build/flow/top/b0/final.v
+EQUIV_TOP_SYNTH     ?= build/flow/synth/hda_top/hda_top.v
+EQUIV_TOP_STAGES    ?= build/flow/synth/hda_top/stages
+
+EQUIV_SLICE_RTL  = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/hda_slice.json'))['files']))")
+EQUIV_TOP_RTL    = $(TOP_RTL)
+
+# Scan outputs are taken off both sides. The reference writer takes off whole
+# ports only, so the slice chains at the top's scan_out[9:2] go unchecked too.
+EQUIV_SCAN_PORTS = scan_out
+
+comma := ,
+equiv_liberty    = $(subst ' ','$(comma) ',$(foreach file,$(1),'$(file)'))
+
+.PHONY: equiv equiv-slice equiv-top-a0 equiv-top-b0 equiv-top-synth equiv-bad
+
+# ----------------------------------------------------------------------------
+# One eqcheck run
+# ----------------------------------------------------------------------------
+# eqcheck refuses a path through a link and inputs in its working folder, so
+# each run works in the real folder under build/ with its inputs in in/.
+#
+# $(1) run name, $(2) top, $(3) netlist, $(4) stages, $(5) RTL,
+# $(6) reference options, $(7) Liberty, $(8) job template, $(9) netlist edit.
+# Leaves the tool's status in status, its verdict in verdict.
+define equiv_run
+	for input in $(3) $(4) $(5) $(7); do \
+	  test -e $$input || { echo "FAIL  $(1): $$input missing"; exit 1; }; \
+	done; \
+	rm -rf $(EQUIV_DIR)/$(1); \
+	mkdir -p $(EQUIV_DIR)/$(1)/in; \
+	run=$$(cd $(EQUIV_DIR)/$(1) && pwd -P); \
+	cp $(3) $$run/in/copy.v; \
+	cp -r $(4) $$run/in/stages; \
+	$(SYNTH) ref --top $(2) $(6) $(addprefix --lib ,$(7)) --remove-port $(EQUIV_SCAN_PORTS) \
+	  --threads $(EQUIV_THREADS) --findings $$run/in/ref.findings -o $$run/in/ref.v $(5) \
+	  > $$run/ref.log 2>&1 || { echo "FAIL  $(1): reference not written (see $$run/ref.log)"; exit 1; }; \
+	$(9) \
+	tclsh $(EQUIV_JOBS)/remove_ports.tcl $(2) $$run/in/copy.v $$run/in/netlist.v $(EQUIV_SCAN_PORTS) > $$run/ports.log 2>&1 \
+	  || { cat $$run/ports.log; echo "FAIL  $(1): scan outputs not removed"; exit 1; }; \
+	sed -e "s|@LIBERTY@|$(call equiv_liberty,$(7))|" -e "s|@THREADS@|$(EQUIV_THREADS)|" \
+	  -e "s|@WALL@|$(EQUIV_WALL)|" $(8) > $$run/job.yaml; \
+	start=$$(date +%s); \
+	(cd $$run && timeout $$(( $(EQUIV_WALL) + 300 )) $(EQUIV_RUN) job.yaml > eqcheck.out 2>&1); \
+	status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	verdict=$$(grep -o 'Verdict: .*' $$run/eqcheck.out | tail -1); \
+	echo "$(3): $${verdict:-no verdict}"
+endef
+
+# $(1) run name, $(2) top, $(3) netlist, $(4) stages, $(5) RTL,
+# $(6) reference options, $(7) Liberty, $(8) job template
+define equiv_pass
+	@$(call equiv_run,$(1),$(2),$(3),$(4),$(5),$(6),$(7),$(8),); \
+	if [ $$status -eq 0 ] && [[ "$$verdict" == "Verdict: EQUIVALENT (exit 0)"* ]]; then \
+	  echo "PASS  $(1) in $$seconds s"; \
+	else \
+	  echo "FAIL  $(1) in $$seconds s with status $$status (see $$run/eqcheck.out)"; exit 1; \
+	fi
+endef
+
+# ----------------------------------------------------------------------------
+# Levels
+# ----------------------------------------------------------------------------
+EQUIV_SLICE_OPTIONS = -G WINDOW=$(SLICE_WINDOW)
+EQUIV_SLICE_LIBS    = $(LIBS_SLOW) $(SLICE_MACRO_LIBS)
+EQUIV_TOP_OPTIONS   = --blackbox hda_slice
+EQUIV_TOP_LIBS      = $(LIBS_SLOW) $(TOP_MACRO_LIBS)
+
+equiv: equiv-slice equiv-top-a0 equiv-top-b0
+
+equiv-slice:
+	$(call equiv_pass,slice,hda_slice,$(EQUIV_SLICE_NETLIST),$(EQUIV_SLICE_STAGES),$(EQUIV_SLICE_RTL),$(EQUIV_SLICE_OPTIONS),$(EQUIV_SLICE_LIBS),$(EQUIV_JOBS)/slice.yaml)
+
+equiv-top-a0:
+	$(call equiv_pass,top_a0,hda_top,$(EQUIV_A0_NETLIST),$(EQUIV_TOP_STAGES),$(EQUIV_TOP_RTL),$(EQUIV_TOP_OPTIONS),$(EQUIV_TOP_LIBS),$(EQUIV_JOBS)/top.yaml)
+
+equiv-top-b0:
+	$(call equiv_pass,top_b0,hda_top,$(EQUIV_B0_NETLIST),$(EQUIV_TOP_STAGES),$(EQUIV_TOP_RTL),$(EQUIV_TOP_OPTIONS),$(EQUIV_TOP_LIBS),$(EQUIV_JOBS)/top.yaml)
+
+# The synthesized top, while no layout of it is routed
+equiv-top-synth:
+	$(call equiv_pass,top_synth,hda_top,$(EQUIV_TOP_SYNTH),$(EQUIV_TOP_STAGES),$(EQUIV_TOP_RTL),$(EQUIV_TOP_OPTIONS),$(EQUIV_TOP_LIBS),$(EQUIV_JOBS)/top.yaml)
+
+# ----------------------------------------------------------------------------
+# Slice netlist with one flop's D and SI swapped
+# ----------------------------------------------------------------------------
+# With scan_en held at 0 the flop of req_valid loads its chain neighbour, so
+# eqcheck must find a difference (exit 1). No answer or a refusal fails.
+EQUIV_BAD_CELL = u_control.stage_valid[10]
+EQUIV_BAD_EDIT = tclsh tests/cases/equiv_swap_pins.tcl $$run/in/copy.v $$run/in/copy.v '$(EQUIV_BAD_CELL)' D SI \
+                   > $$run/edit.log 2>&1 || { cat $$run/edit.log; echo "FAIL  equiv-bad: netlist not edited"; exit 1; };
+
+equiv-bad: tests/cases/equiv_swap_pins.tcl
+	@$(call equiv_run,bad,hda_slice,$(EQUIV_SLICE_NETLIST),$(EQUIV_SLICE_STAGES),$(EQUIV_SLICE_RTL),$(EQUIV_SLICE_OPTIONS),$(EQUIV_SLICE_LIBS),$(EQUIV_JOBS)/slice.yaml,$(EQUIV_BAD_EDIT)); \
+	cat $$run/edit.log; \
+	grep -o 'Found difference for PO: .*' $$run/eqcheck.out | head -4; \
+	if [ $$status -eq 1 ] && [[ "$$verdict" == "Verdict: NOT-EQUIVALENT (exit 1)"* ]]; then \
+	  echo "PASS  $@: rejected in $$seconds s"; \
+	else \
+	  echo "FAIL  $@: not rejected as expected, status $$status (see $$run/eqcheck.out)"; exit 1; \
+	fi
