@@ -54,6 +54,7 @@ top-synth: $(TOP_SYNTH_DIR)/hda_top.v
 
 include flow/top.mk
 include tools/checks_sim.mk
+include tools/equivalence.mk
 include checks/checks.mk
 
 .PHONY: top-synth synth place bench mutants early floorplan-check floorplan-check-bad ci clean

@@ -29,7 +29,8 @@ step() {
     fi
 }
 
-# A sign-off run passes with PASS, OPEN or PARTIAL as its last line
+# A sign-off run passes with PASS, OPEN or PARTIAL as its last line. OPEN
+# means that every failed item is listed in signoff/pending.
 signoff_step() {
     local log=$1
     shift
@@ -37,6 +38,21 @@ signoff_step() {
     local status=$?
     tail -3 "$log"
     [ $status -eq 0 ] && grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)' "$log"
+}
+
+# A check of the project's own passes, or fails with its key listed in
+# signoff/pending, which is then printed as open.
+own_step() {
+    local key=$1
+    shift
+    if "$@"; then
+        return 0
+    fi
+    if grep -Eq "^$key[[:space:]]" signoff/pending; then
+        echo "OPEN  $key is listed in signoff/pending"
+        return 0
+    fi
+    return 1
 }
 
 # ----------------------------------------------------------------------------
@@ -49,16 +65,39 @@ step bench_b0  signoff_step build/ci/bench_b0.signoff \
 step bench_slice  signoff_step build/ci/bench_slice.signoff \
     signoff run signoff/hda_slice.toml --only lock,design,bench --out build/signoff/bench_slice
 step bench_four_state  make bench-sim
-step mutants  signoff_step build/ci/mutants.signoff \
+step four_state        own_step four_state make four-state
+step four_state_rejects_bad make four-state-bad
+step coverage  signoff_step build/ci/coverage.signoff \
+    signoff run signoff/hda_top_a0.toml --only coverage --out build/signoff/coverage_a0
+step mutants   signoff_step build/ci/mutants.signoff \
     signoff run signoff/hda_top_a0.toml --only mutants --out build/signoff/mutants_a0 -j 8
 
 # ----------------------------------------------------------------------------
-# Flow at full size, as far as each level goes
+# Flow at full size through detailed routing
 # ----------------------------------------------------------------------------
-step slice_flow  make slice-place slice-report
+step slice_flow  make slice-final slice-views slice-gds slice-report
 step top_synth   make top-synth
-step top_a0_flow make build/flow/top/a0/4_place.odb
-step top_b0_flow make build/flow/top/b0/4_place.odb
+step top_flow    make -j 2 top-a0-final top-b0-final THREADS=6
+
+# ----------------------------------------------------------------------------
+# Routed levels
+# ----------------------------------------------------------------------------
+# Unconstrained endpoints, constraints that match nothing, illegal macros,
+# unconnected supplies, unrouted nets, rule violations and negative slack
+# fail here unless signoff/pending lists them.
+routed_checks=constrained,sdc,exceptions,macros,grid,placement,routing,slack
+step routed_slice  signoff_step build/ci/routed_slice.signoff \
+    signoff run signoff/hda_slice.toml --only $routed_checks --out build/signoff/routed_slice
+step routed_a0     signoff_step build/ci/routed_a0.signoff \
+    signoff run signoff/hda_top_a0.toml --only $routed_checks --out build/signoff/routed_a0
+step routed_b0     signoff_step build/ci/routed_b0.signoff \
+    signoff run signoff/hda_top_b0.toml --only $routed_checks --out build/signoff/routed_b0
+
+# The last netlist of each level against the RTL
+step equiv_slice make equiv-slice
+step equiv_a0    make equiv-top-a0
+step equiv_b0    make equiv-top-b0
+step equiv_rejects_bad make equiv-bad
 
 # ----------------------------------------------------------------------------
 # Constraints, taps and floorplan rules on the placed levels
@@ -71,6 +110,17 @@ step early_b0    signoff_step build/ci/early_b0.signoff \
     signoff run signoff/hda_top_b0.toml --early build/flow/top/b0/4_place.def --out build/signoff/early_b0
 step floorplan   make floorplan-check
 step floorplan_rejects_bad_pin make floorplan-check-bad
+
+# ----------------------------------------------------------------------------
+# Scan, threshold share and flat timing on the routed levels
+# ----------------------------------------------------------------------------
+step scan_shift              own_step scan_shift make scan-shift
+step scan_shift_rejects_bad  make scan-shift-bad
+step slvt_share              own_step slvt_share make slvt-share
+step slvt_share_rejects_bad  make slvt-share-bad
+step flat_timing             own_step flat_timing make flat-timing
+step flat_timing_rejects_bad make flat-timing-bad
+step power_budget_rejects_bad make power-budget-bad
 
 echo
 if [ $failed -gt 0 ]; then
