@@ -47,11 +47,17 @@ set_load 30 [all_outputs]
 # Inputs leave the slice 280 ps, because the fill and write clock gates take
 # their enables straight from the pins, and a gate's clock leads the
 # registers behind it by the depth of its own branch.
-set slice_inputs [get_ports {rst_n fill_* prm_word* gwr_* cfg_* scan_in*}]
+set slice_inputs [get_ports {rst_n fill_* gwr_* cfg_* scan_in*}]
 set slice_outputs [get_ports {req_* pos_* scan_out*}]
 
 set outside [at_mean_arrival clk]
 set_input_delay  {*}$outside -max 360 $slice_inputs
 set_input_delay  {*}$outside -min 0   $slice_inputs
+
+# The parameter word comes from a top register beside the slice and fans
+# out to the stage-4 copies across the lanes, so the slice keeps 440 ps.
+set parameter_inputs [get_ports prm_word*]
+set_input_delay  {*}$outside -max 200 $parameter_inputs
+set_input_delay  {*}$outside -min 0   $parameter_inputs
 set_output_delay {*}$outside -max 440 $slice_outputs
 set_output_delay {*}$outside -min 0   $slice_outputs

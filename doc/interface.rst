@@ -442,7 +442,7 @@ Port                       Dir    Meaning
 ``fill_index[6:0]``        in     Series index
 ``fill_quantity[23:0]``    in     Signed quantity
 ``fill_sequence[9:0]``     in     Fill sequence number
-``prm_word[63:0]``         in     Parameter word of the fill issued one cycle earlier
+``prm_word[63:0]``         in     Parameter word of the fill issued two cycles earlier
 ``gwr_valid``              in     A Greeks write is issued in this cycle (never with a fill)
 ``gwr_address[9:0]``       in     {underlying within the slice, word}
 ``gwr_data[127:0]``        in     ``gw_data[139:12]``: delta k at [32k +: 16], gamma k at [32k+16 +: 16]
@@ -467,5 +467,7 @@ of ``CTRL.BUMP`` applies to the fills issued after it reaches the slice.
 
 Cycle by cycle, the top's dispatch register drives ``fill_`` on the edge
 counted 1 from the fill's acceptance, together with ``cfg_epoch``, and the
-slice registers both on edge 2 and ``prm_word`` on edge 3. The request is registered at ``req_`` on edge 10 and
-the position update at ``pos_`` on edge 8. Neither output waits.
+slice registers both on edge 2. The top registers the parameter word beside
+the slice on edge 3 and drives ``prm_word`` from there, and the slice
+registers it on edge 4. The request is registered at ``req_`` on edge 10
+and the position update at ``pos_`` on edge 8. Neither output waits.

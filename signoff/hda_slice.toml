@@ -60,9 +60,15 @@ reason = "scan flip-flops are swapped and chains stitched after placement"
 # the slice 280 ps, since two clock gates take their enables from the pins.
 # Outputs give the top 440 ps and the slice 200 ps.
 [[timing.port]]
-name     = ["rst_n", "fill_*", "prm_word", "gwr_*", "cfg_*", "scan_in"]
+name     = ["rst_n", "fill_*", "gwr_*", "cfg_*", "scan_in"]
 modes    = ["func"]
 input_ns = [0.0, 0.360]
+
+# The parameter word comes from a top register beside the slice
+[[timing.port]]
+name     = ["prm_word"]
+modes    = ["func"]
+input_ns = [0.0, 0.200]
 
 [[timing.port]]
 name      = ["req_*", "pos_*", "scan_out"]

@@ -83,7 +83,6 @@ module hda_slice #(
     wire [5:0]   bump_s2;
     wire [9:0]   write_address_s2;
     wire [127:0] write_data_s2;
-    wire [63:0]  parameters_s3;
 
     hda_slice_input u_input (
         .clk              (clk),
@@ -93,7 +92,6 @@ module hda_slice #(
         .fill_index       (fill_index),
         .fill_quantity    (fill_quantity),
         .fill_sequence    (fill_sequence),
-        .prm_word         (prm_word),
         .gwr_valid        (gwr_valid),
         .gwr_address      (gwr_address),
         .gwr_data         (gwr_data),
@@ -101,7 +99,6 @@ module hda_slice #(
         .cfg_epoch        (cfg_epoch),
         .cfg_clear        (cfg_clear),
         .cfg_clear_row    (cfg_clear_row),
-        .valid_s2         (stage_valid[2]),
         .underlying_s2    (underlying_s2),
         .index_s2         (index_s2),
         .quantity_s2      (quantity_s2),
@@ -109,8 +106,7 @@ module hda_slice #(
         .bump_s2          (bump_s2),
         .epoch_s2         (epoch_s2),
         .write_address_s2 (write_address_s2),
-        .write_data_s2    (write_data_s2),
-        .parameters_s3    (parameters_s3)
+        .write_data_s2    (write_data_s2)
     );
 
     // ------------------------------------------------------------------------
@@ -182,7 +178,7 @@ module hda_slice #(
         .bump_s2        (bump_s2),
         .epoch_s2       (epoch_s2),
         .first_s2       (first_s2),
-        .parameters_s3  (parameters_s3),
+        .prm_word       (prm_word),
         .underlying_s3  (underlying_s3),
         .underlying_s4  (underlying_s4),
         .underlying_s5  (underlying_s5),

@@ -12,7 +12,6 @@ module hda_slice_input (
     input  wire [6:0]   fill_index,
     input  wire [23:0]  fill_quantity,
     input  wire [9:0]   fill_sequence,
-    input  wire [63:0]  prm_word,
     input  wire         gwr_valid,
     input  wire [9:0]   gwr_address,
     input  wire [127:0] gwr_data,
@@ -20,7 +19,6 @@ module hda_slice_input (
     input  wire [8:0]   cfg_epoch,
     input  wire         cfg_clear,
     input  wire [7:0]   cfg_clear_row,
-    input  wire         valid_s2,
 
     output reg  [4:0]   underlying_s2,
     output reg  [6:0]   index_s2,
@@ -29,13 +27,11 @@ module hda_slice_input (
     output reg  [5:0]   bump_s2,
     output reg  [8:0]   epoch_s2,
     output reg  [9:0]   write_address_s2,
-    output reg  [127:0] write_data_s2,
-    output reg  [63:0]  parameters_s3
+    output reg  [127:0] write_data_s2
 );
 
     wire fill_clock;
     wire write_clock;
-    wire parameter_clock;
 
     // Clock gates
     hda_clock_gate u_fill_gate (
@@ -50,13 +46,6 @@ module hda_slice_input (
         .enable      (gwr_valid | cfg_clear),
         .test_enable (test_enable),
         .gated_clk   (write_clock)
-    );
-
-    hda_clock_gate u_parameter_gate (
-        .clk         (clk),
-        .enable      (valid_s2),
-        .test_enable (test_enable),
-        .gated_clk   (parameter_clock)
     );
 
     // Fill
@@ -80,11 +69,6 @@ module hda_slice_input (
     always @(posedge write_clock) begin
         write_address_s2 <= cfg_clear ? {cfg_clear_row, 2'b00} : gwr_address;
         write_data_s2    <= gwr_data;
-    end
-
-    // Parameters, one cycle behind the fill
-    always @(posedge parameter_clock) begin
-        parameters_s3 <= prm_word;
     end
 
 endmodule

@@ -15,7 +15,7 @@ module hda_slice_pipeline (
     input  wire [5:0]  bump_s2,
     input  wire [8:0]  epoch_s2,
     input  wire [4:0]  first_s2,
-    input  wire [63:0] parameters_s3,
+    input  wire [63:0] prm_word,
 
     output reg  [4:0]  underlying_s3,
     output reg  [4:0]  underlying_s4,
@@ -45,14 +45,17 @@ module hda_slice_pipeline (
 );
 
     // Parameter word fields
-    wire [23:0] threshold_s3   = parameters_s3[23:0];
-    wire [7:0]  base_width_s3  = parameters_s3[31:24];
+    // The top sends each fill's parameter word while the fill is in stage 3,
+    // from a register beside the slice, and the stage-4 copies register it
+    // straight from the pins.
+    wire [23:0] threshold_s3   = prm_word[23:0];
+    wire [7:0]  base_width_s3  = prm_word[31:24];
 
-    assign heat_gain_s3 = parameters_s3[39:32];
-    assign tilt_gain_s3 = parameters_s3[47:40];
+    assign heat_gain_s3 = prm_word[39:32];
+    assign tilt_gain_s3 = prm_word[47:40];
 
-    wire [7:0]  widen_level_s3 = parameters_s3[55:48];
-    wire [7:0]  pull_level_s3  = parameters_s3[63:56];
+    wire [7:0]  widen_level_s3 = prm_word[55:48];
+    wire [7:0]  pull_level_s3  = prm_word[63:56];
 
     reg  [23:0] quantity_s3;
     reg  [5:0]  bump_s3;

@@ -246,11 +246,21 @@ module hda_top_dispatch #(
                 param_entry  <= fill_entry;
             end
 
+            // Parameter word register beside the slice
+            // The tables and the queues lie up to a band's length from the
+            // slice, so the selected word is registered once more here and
+            // reaches the slice while its fill is in stage 3.
+            reg [63:0] param_word;
+
+            always @(posedge clk) begin
+                param_word <= (param_source == FROM_FIRST)  ? param0 :
+                              (param_source == FROM_SECOND) ? param1 :
+                                                              queued_param;
+            end
+
             assign slice_fill_valid[k]      = fill_valid;
             assign slice_fill[k*46 +: 46]   = fill;
-            assign slice_param[k*64 +: 64]  = (param_source == FROM_FIRST)  ? param0 :
-                                              (param_source == FROM_SECOND) ? param1 :
-                                                                              queued_param;
+            assign slice_param[k*64 +: 64]  = param_word;
         end
     endgenerate
 
