@@ -90,6 +90,13 @@ set_input_delay  {*}$clk_outside -min 0   $scan_in
 set_output_delay {*}$clk_outside -max 320 $scan_out
 set_output_delay {*}$clk_outside -min 0   $scan_out
 
+# With scan_en held low every flop takes D, so a scan input reaches no
+# register in this mode. The slice chains' inputs run straight to pins of
+# slices clocked a slice tree ahead of the top, and would be timed as if
+# they carried data. The equivalence job, which holds scan_en low and leaves
+# scan_in free, proves that no output depends on them.
+set_false_path -from $scan_in
+
 # ----------------------------------------------------------------------------
 # South edge, AXI4-Lite, axil_clk
 # ----------------------------------------------------------------------------

@@ -59,8 +59,10 @@ Edge  Unit              Work registered on this edge
 0     ingress           Fill registered at the west edge
 1     dispatch          Slice chosen, queue written or bypassed, parameter SRAM read
 2     slice input       Fill registered in the slice, parameter word registered at top
-3     slice window      Window, bank rows and accumulator address at the SRAMs
-4     slice read        Greeks, intensity rows, net delta and net gamma registered
+3     slice window      Window, bank rows and accumulator address at the SRAMs, parameter
+                        word registered again at top beside the slice
+4     slice read        Greeks, intensity rows, net delta and net gamma registered,
+                        parameter fields registered in the slice
 5     slice             Own Greeks selected, product rows, intensity decay and bump
 6     slice             Products of quantity with delta and gamma, heat gain product
 7     slice accumulate  Net delta and gamma updated (one-cycle loop), heat and tilt terms
@@ -262,7 +264,7 @@ the band, and the
 north pins keep their order and x offsets on the lowered edge. The band is
 sized in A0 so that B0 holds all top logic, scan flip-flops included, at no
 more than 62% utilization before the clock tree and repair. At 70% with one
-site of padding on each cell, the first routed pass (run R13) found 104% of
+site of padding on each cell, the first routed pass (run R15) found 104% of
 the band's free rows taken in A0, so the padding was dropped and the limit
 lowered.
 

@@ -166,7 +166,7 @@ proc root_cell {port} {
 }
 
 # A chain of buffers between a root cell's output and the tree behind it,
-# placed beside the root cell.
+# placed beside the root cell. Returns the last buffer.
 proc delay_root {root master_name count} {
     set block  [ord::get_db_block]
     set master [[ord::get_db] findMaster $master_name]
@@ -175,7 +175,7 @@ proc delay_root {root master_name count} {
             set tree [$iterm getNet]
         }
     }
-    set head [odb::dbNet_create $block [$tree getName]_delayed_head]
+    set head [odb::dbNet_create $block [$root getName]_delay_head]
     $head setSigType CLOCK
     foreach iterm [$root getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -199,4 +199,5 @@ proc delay_root {root master_name count} {
         $buffer setPlacementStatus PLACED
         set from $to
     }
+    return $buffer
 }

@@ -49,8 +49,7 @@ for {set round 0} {$round < 2} {incr round} {
   if {$stages <= 0} {
     break
   }
-  delay_root $axil_root $chain_cell $stages
-  set axil_root [$block findInst [$axil_root getName]_delay_[expr {$stages - 1}]]
+  set axil_root [delay_root $axil_root $chain_cell $stages]
   estimate_parasitics -placement
 }
 global_connect

@@ -9,6 +9,17 @@ source [file join [file dirname [info script]] load.tcl]
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 
 # ----------------------------------------------------------------------------
+# Slice clock pins
+# ----------------------------------------------------------------------------
+# The tree will reach the slice pins ahead of the top's registers by the
+# slices' own insertion, so that the registers inside meet the top's. With
+# ideal clocks that lead is set on the pins, or placement and repair would
+# see paths into the slices a whole slice tree longer than they are.
+set slice_lead [slice_insertion $slice_lib]
+set_clock_latency [expr {-$slice_lead}] [get_pins u_slice*/clk]
+puts [format "Slice clock pins lead by %.1f ps" $slice_lead]
+
+# ----------------------------------------------------------------------------
 # Scan flip-flops
 # ----------------------------------------------------------------------------
 source flow/common/scan.tcl

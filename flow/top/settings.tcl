@@ -156,6 +156,32 @@ proc corner_libs {corner slice_view} {
   return $files
 }
 
+# The slice view's own clock tree, as its mean maximum insertion, by which
+# the top's tree will clock the slice pins ahead of the top's registers
+proc slice_insertion {view} {
+  set total 0.0
+  set count 0
+  set source [open $view]
+  set inside 0
+  while {[gets $source line] >= 0} {
+    if {[string match "*timing_type : max_clock_tree_path*" $line]} {
+      set inside 1
+    } elseif {$inside && [regexp {values\("([^"]*)"\)} $line -> numbers]} {
+      foreach number [split $numbers ","] {
+        set total [expr {$total + $number}]
+        incr count
+      }
+    } elseif {$inside && [string match "*timing_type*" $line]} {
+      set inside 0
+    }
+  }
+  close $source
+  if {$count == 0} {
+    error "no max_clock_tree_path in $view"
+  }
+  return [expr {$total / $count}]
+}
+
 # Stages from the clock tree on repair hold at the fast corner too
 set lib_files      [corner_libs SS $slice_lib]
 set lib_files_fast [corner_libs FF $slice_lib_fast]
