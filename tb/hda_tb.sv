@@ -1926,6 +1926,15 @@ module hda_tb;
       greeks_wait();
     endtask
 
+    // One row of each underlying written and read again six cycles later,
+    // long enough that the write has left every forwarding path
+    function automatic void period_pairs(int list [$], longint start);
+      foreach (list[k]) begin
+        fill_push(0, list[k], 60, 3,  start + 10 * k,     start + 10 * k);
+        fill_push(0, list[k], 60, -5, start + 10 * k + 6, start + 10 * k + 6);
+      end
+    endfunction
+
     task automatic test_epochs();
       int     last_index;
       longint origin;
@@ -1974,14 +1983,30 @@ module hda_tb;
       fill_push(0, 9, 100, 7, 0);
       enable_fills(40);
       origin = epoch_origin;
+
+      // neither a new EPOCH_LEN nor FILL_EN set again moves the epochs,
+      // seen in the decay of one row over three epochs
+      axil_write(ADDR_EPOCH_LEN, 5);
+      disable_fills();
+      tick(10);
+      enable_fills(40);
+      fill_push(0, 20, 60, 3,  origin + 100, origin + 100);
+      fill_push(0, 20, 60, -3, origin + 106, origin + 106);
+      fill_push(0, 20, 60, 5,  origin + 113, origin + 113);
+
+      // rows stamped near period ends, and in every slice rows read again
+      // three epochs after their write in periods 1, 2 and 3
       fill_push(0, 17, 3,  11, origin + 253, origin + 253);
       fill_push(0, 5,  20, 13, origin + 254, origin + 254);
       fill_push(0, 13, 60, 17, origin + 255, origin + 255);
+      period_pairs(revisits, origin + 300);
       fill_push(0, 17, 3,  19, origin + 509, origin + 509);
       fill_push(0, 9,  100, 23, origin + 511, origin + 511);
+      period_pairs(revisits, origin + 600);
       fill_push(0, 5,  20, 29, origin + 765, origin + 765);
       fill_push(0, 5,  20, 31, origin + 766, origin + 766);
       fill_push(0, 13, 60, 37, origin + 767, origin + 767);
+      period_pairs(revisits, origin + 840);
       fill_push(0, 17, 3,  41, origin + 1021, origin + 1021);
       fill_push(0, 17, 5,  43, origin + 1022, origin + 1022);
       fills_sent();
@@ -2086,7 +2111,7 @@ module hda_tb;
     endtask
 
     // =========================================================================
-    // Run limits: saturation and exact thresholds
+    // Run limits: saturation, clipped widths and exact thresholds
     // =========================================================================
 
     localparam longint STEP_QUANTITY = 8388607;
@@ -2172,6 +2197,41 @@ module hda_tb;
       end
     endtask
 
+    // Gamma magnitudes rise by 12 a strike, about 0.74 of a width step at
+    // full intensity and a heat gain of 64, so base width plus heat term
+    // steps through 254, 255 and the values above where the width clips.
+    // One delta in every word is zero, so that strike never tilts.
+    task automatic width_limits(int list [$]);
+      longint delta [4];
+      longint gamma [4];
+      foreach (list[k]) begin
+        set_param(list[k], param_word(0, 40 + 12 * k, 64, random_range(0, 255), 254, 255));
+        for (int w = 0; w < 32; w++) begin
+          for (int s = 0; s < 4; s++) begin
+            delta[s] = (s == k % 4) ? 0 : random_long(-32767, 32767);
+            gamma[s] = (2600 + 12 * (4 * w + s)) * (((w + s) % 2 == 0) ? 1 : -1);
+          end
+          if (w == 31) begin
+            gamma = '{32767, -32768, -32768, 32767};
+          end
+          gw_queue.push_back(greeks_beat(list[k], w, delta[0], gamma[0], delta[1], gamma[1],
+                                         delta[2], gamma[2], delta[3], gamma[3]));
+        end
+      end
+      greeks_wait();
+
+      // full intensity from the first fill on
+      axil_write(ADDR_CTRL, 32'h0000_3F01);
+      for (int n = 0; n < 16; n++) begin
+        foreach (list[k]) begin
+          fill_push(k % 2, list[k], (8 * n + 3 * k) % 128, random_long(-400, 400));
+        end
+      end
+      fills_sent();
+      settle();
+      axil_write(ADDR_CTRL, 32'h0000_0201);
+    endtask
+
     task automatic test_limits();
       bit [31:0] status;
       axil_write(ADDR_EPOCH_LEN, 16'hFFFF);
@@ -2247,6 +2307,9 @@ module hda_tb;
       end
       last_accept_edge[0] = -1;
 
+      // width multipliers clipped at 255, with and without tilt
+      width_limits('{40, 41, 42, 43});
+
       // a saturation after the clear sets the flag again, and a core reset keeps it
       fill_push(0, 1, 9, 8388607);
       fills_sent();
@@ -2260,8 +2323,39 @@ module hda_tb;
     endtask
 
     // =========================================================================
-    // Run params: register map and parameter staging (DR-10)
+    // Run params: register map, parameter staging and field bits (DR-10)
     // =========================================================================
+
+    // The second word of each slice inverts the first but for its base width.
+    // Greeks are kept small, so that few widths reach 255 and hide a bit.
+    task automatic field_bits();
+      bit [63:0] word;
+      for (int s = 0; s < 4; s++) begin
+        word        = {random32(), random32()};
+        word[31:24] = 8'(random_range(0, 100));
+        set_param(64 + s, word);
+        word        = ~word;
+        word[31:24] = 8'(random_range(100, 190));
+        set_param(68 + s, word);
+      end
+      for (int u = 64; u < 72; u++) begin
+        for (int w = 0; w < 32; w++) begin
+          gw_queue.push_back(greeks_beat(u, w,
+                                         random_long(-400, 400), random_long(-200, 200),
+                                         random_long(-400, 400), random_long(-200, 200),
+                                         random_long(-400, 400), random_long(-200, 200),
+                                         random_long(-400, 400), random_long(-200, 200)));
+        end
+      end
+      greeks_wait();
+      for (int n = 0; n < 6; n++) begin
+        for (int u = 64; u < 72; u++) begin
+          fill_push(u % 2, u, random_range(0, 127), random_long(-900, 900));
+        end
+      end
+      fills_sent();
+      settle();
+    endtask
 
     task automatic test_params();
       hda_axil_op write;
@@ -2371,6 +2465,9 @@ module hda_tb;
         end
         settle();
       end
+
+      // every gain, level and threshold bit set and clear in each slice
+      field_bits();
 
       // FILL_EN clear holds the fill ports
       disable_fills();
