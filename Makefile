@@ -57,7 +57,7 @@ include tools/checks_sim.mk
 include tools/equivalence.mk
 include checks/checks.mk
 
-.PHONY: top-synth synth place bench mutants early floorplan-check floorplan-check-bad ci clean
+.PHONY: top-synth synth place bench mutants early floorplan-check floorplan-check-bad ci signoff clean
 
 # ----------------------------------------------------------------------------
 # Flow
@@ -97,10 +97,15 @@ floorplan-check-bad: build/flow/top/a0/4_place.def
 	  openroad -exit -no_splash flow/check_floorplan.tcl
 
 # ----------------------------------------------------------------------------
-# Continuous integration
+# Continuous integration and sign-off
 # ----------------------------------------------------------------------------
 ci:
 	@scripts/ci_steps.sh
+
+# Every level to GDS, the sign-off command at each level and the own checks.
+# It runs for hours and outside CI.
+signoff:
+	@scripts/signoff_all.sh
 
 clean:
 	rm -rf build/flow build/signoff

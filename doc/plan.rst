@@ -249,8 +249,12 @@ by one plain channel of at most 12 um, which carries the south pins' routes up
 to the band. The band holds the west ingress and dispatch with the parameter
 SRAMs, the Greeks router and register block in the middle, and the requote
 merge with its output buffer at the east end. In A0 a north strip of 6% of
-the die height holds the report side of the hedge monitor (its report queues,
-select and report register) under the north pins. The monitor's lanes and its
+the die height lies above the north slices. It keeps its rows but holds no
+fenced logic, so the top logic is placed as in B0. A first fence of the
+report side of the hedge monitor in the strip (run R18) left 135 um of wire
+across the north slices inside the report select, which missed by 305 ps,
+where the same crossing as an output path to ``hr_tdata`` has the port's
+whole budget. The monitor's lanes and its
 four last-reported banks sit at the centre of the band in both revisions,
 because each bank's write enable comes combinationally from its lane's
 decision, and a lane split from its bank across a slice row missed the clock
@@ -259,9 +263,8 @@ band, clear of the strip. South pins sit around the channel and in front of
 the south slices, and north pins along the north edge over the columns.
 
 B0 removes the north strip. The die keeps its width, its south, west and east
-pins and its slice positions. The report side of the hedge monitor moves into
-the band, and the
-north pins keep their order and x offsets on the lowered edge. The band is
+pins and its slice positions, and the north pins keep their order and x
+offsets on the lowered edge. The band is
 sized in A0 so that B0 holds all top logic, scan flip-flops included, at no
 more than 62% utilization before the clock tree and repair. At 70% with one
 site of padding on each cell, the first routed pass (run R15) found 104% of

@@ -26,6 +26,10 @@ export SLICE_LIB_FAST = $(TOP_SLICE_LIB_FAST)
 export SLICE_SCAN_REPORT = $(TOP_SLICE_SCAN)
 export TOP_PRIMARY_VT = $(PRIMARY_VT)
 
+# Stage databases are kept, though pattern rules make them intermediate
+TOP_STAGES = 1_floorplan 2_pdn 3_pins 4_place 5_cts 6_groute 7_route final
+.SECONDARY: $(foreach r,$(TOP_REVISIONS),$(foreach s,$(TOP_STAGES),$(TOP_DIR)/$(r)/$(s).odb))
+
 # Each recipe sets the revision and the results folder from the target's path.
 top_env = REVISION=$(notdir $(@D)) TOP_RESULTS=$(@D) THREADS=$(THREADS)
 

@@ -35,10 +35,8 @@ add_pdn_connect -grid core -layers {M5 M6}
 # ----------------------------------------------------------------------------
 # SRAM grid
 # ----------------------------------------------------------------------------
-# The SRAM supply pins run on M4. The core straps stop at the macro halos,
-# and the first layout dropped 36 mV (5.8%) at the accumulators, fed only
-# through the ends of the M5 straps that crossed them. Each macro now has
-# M6 straps at twice the core density above those M5 straps.
+# The SRAM supply pins run on M4, so the M5 straps that cross each macro
+# drop onto them.
 set sram_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
@@ -47,9 +45,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_masters -halo {1.0 1.0 1.0 1.0}
-add_pdn_stripe  -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch 2.700 -offset 0.513
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
 

@@ -86,7 +86,6 @@ set die_h [expr {$revision eq "a0" ? $a0_h : $b0_h}]
 
 set band_lo  $slice_h
 set band_hi  [expr {$slice_h + $band_h}]
-set strip_lo [expr {2 * $slice_h + $band_h}]
 set center_x [expr {$die_w / 2.0}]
 
 initialize_floorplan -site $site \
@@ -135,114 +134,6 @@ set bank_x [list \
 foreach inst $banks x $bank_x orient $bank_orients {
   place_macro -macro_name [$inst getName] -location [list [snap $x $grid_x] $bank_y] \
     -orientation $orient -exact
-}
-
-# ----------------------------------------------------------------------------
-# Strip fence
-# ----------------------------------------------------------------------------
-if {$revision eq "a0"} {
-  # Registers keep their hierarchical names, gates do not. Each gate goes
-  # with the nearest named cells, counted in nets of modest fanout, and a gate
-  # equally near to the strip's logic and to other logic stays in the band.
-  set owner [dict create]
-  set frontier {}
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] ne "CORE"} {
-      continue
-    }
-    set name [$inst getName]
-    if {[string match u_* $name]} {
-      set inside 0
-      foreach pattern $strip_patterns {
-        if {[string match $pattern $name]} {
-          set inside 1
-          break
-        }
-      }
-      dict set owner $name $inside
-      lappend frontier $inst
-    }
-  }
-  while {[llength $frontier] > 0} {
-    set reached [dict create]
-    foreach inst $frontier {
-      set inside [dict get $owner [$inst getName]]
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 16} {
-          continue
-        }
-        foreach other [$net getITerms] {
-          set gate [$other getInst]
-          set name [$gate getName]
-          if {[dict exists $owner $name] || [[$gate getMaster] isBlock]} {
-            continue
-          }
-          if {![dict exists $reached $name]} {
-            dict set reached $name [list $gate $inside]
-          } elseif {!$inside} {
-            dict set reached $name [list $gate 0]
-          }
-        }
-      }
-    }
-    set frontier {}
-    dict for {name entry} $reached {
-      lassign $entry gate inside
-      dict set owner $name $inside
-      lappend frontier $gate
-    }
-  }
-
-  # The fence is centred under the north pins and only as wide as the report
-  # side needs at the strip density, so that its select lines stay short.
-  set fenced {}
-  set fenced_area 0.0
-  dict for {name inside} $owner {
-    if {$inside} {
-      set inst [$block findInst $name]
-      set master [$inst getMaster]
-      lappend fenced $inst
-      set fenced_area [expr {$fenced_area + [um [$master getWidth]] * [um [$master getHeight]]}]
-      if {[string match DFFH* [$master getName]]} {
-        set fenced_area [expr {$fenced_area + ($scan_w - $flop_w) * $grid_y}]
-      }
-    }
-  }
-  if {[llength $fenced] == 0} {
-    error "no cell matches the strip patterns, the strip would stay empty"
-  }
-  set fence_w [expr {min($die_w, $fenced_area / ($strip_density * ($strip_h - $row_halo)))}]
-  set fence_x [snap [expr {$center_x - $fence_w / 2.0}] $grid_x]
-  set region [odb::dbRegion_create $block report_strip]
-  $region setRegionType EXCLUSIVE
-  odb::dbBox_create $region [dbu $fence_x] [dbu $strip_lo] [dbu [expr {$fence_x + $fence_w}]] [dbu $die_h]
-  set group [odb::dbGroup_create $region report_strip]
-  foreach inst $fenced {
-    $group addInst $inst
-  }
-
-  # The strip beside the fence keeps no rows, because other logic placed there
-  # would cross the north slices twice.
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[um [$box yMin]] < $strip_lo - 1e-3} {
-      continue
-    }
-    set row_site [$row getSite]
-    set site_w [um [$row_site getWidth]]
-    set first [expr {int(ceil($fence_x / $site_w - 1e-6))}]
-    set count [expr {int(floor(($fence_x + $fence_w) / $site_w + 1e-6)) - $first}]
-    set name   [$row getName]
-    set orient [$row getOrient]
-    set y      [$box yMin]
-    odb::dbRow_destroy $row
-    odb::dbRow_create $block $name $row_site [dbu [expr {$first * $site_w}]] $y $orient HORIZONTAL \
-      $count [$row_site getWidth]
-  }
-  puts [format "Strip fence: %d cells of the report side, %.0f um2 in %.1f um of the strip" \
-    [llength $fenced] $fenced_area $fence_w]
 }
 
 # ----------------------------------------------------------------------------

@@ -58,20 +58,6 @@ set lookup_gap      12.96
 set bank_pin_gap    4.32
 set monitor_gap     21.6
 
-# Report side of the hedge monitor, fenced into the A0 strip under the north
-# pins. The lanes stay beside their banks in the band.
-set strip_density   0.75
-set strip_patterns {
-  u_hedge.g_slice*.u_queue.*
-  u_hedge.report_*
-  u_hedge.following_sequence*
-  u_hedge.turn*
-  u_hedge.hr_tvalid*
-  u_hedge.return_sent*
-  u_hedge.sent_report*
-  u_hedge.u_report_gate.*
-}
-
 # ----------------------------------------------------------------------------
 # Rows and taps
 # ----------------------------------------------------------------------------
