@@ -44,13 +44,16 @@ SCAN_BENCH          = checks/scan/scan_shift.sv
 
 # $(1) run name, $(2) bench top, $(3) netlists, $(4) chain report.
 # Writes $(SCAN_DIR)/$(1).log and leaves the simulator's status in status.
+# Each copy is named after its whole path, since both levels' last netlists
+# are called final.v.
 define scan_run
 	mkdir -p $(SCAN_DIR)/$(1); \
 	netlists=""; \
 	for netlist in $(3); do \
 	  test -s $$netlist || { echo "FAIL  $(1): netlist $$netlist missing" | tee $(SCAN_DIR)/$(1).log; exit 1; }; \
-	  $(CELL_FLAVOUR_SED) $$netlist > $(SCAN_DIR)/$(1)/$$(basename $$netlist); \
-	  netlists="$$netlists $(SCAN_DIR)/$(1)/$$(basename $$netlist)"; \
+	  copy=$(SCAN_DIR)/$(1)/$$(echo $$netlist | tr / _); \
+	  $(CELL_FLAVOUR_SED) $$netlist > $$copy; \
+	  netlists="$$netlists $$copy"; \
 	done; \
 	start=$$(date +%s); \
 	timeout $(CHECKS_SIM_LIMIT) $(SIM_RUN) $(CHECKS_SIM_FLAGS) -nospecify $(SCAN_BENCH) checks/scan/$(2).sv $$netlists $(MACRO_MODELS) \
