@@ -144,8 +144,9 @@ slice-clean:
 # ----------------------------------------------------------------------------
 # Picture
 # ----------------------------------------------------------------------------
-$(SLICE_DIR)/hda_slice.png: $(SLICE_DIR)/6_place.def
+$(SLICE_DIR)/hda_slice.png: $(SLICE_DIR)/final.def
 	$(slice_env) PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash flow/slice/picture.tcl > $(SLICE_DIR)/picture.log 2>&1
+	convert $@ -colors 128 $@
 
 slice-picture: $(SLICE_DIR)/hda_slice.png

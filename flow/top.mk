@@ -28,7 +28,8 @@ export TOP_PRIMARY_VT = $(PRIMARY_VT)
 
 # Stage databases are kept, though pattern rules make them intermediate
 TOP_STAGES = 1_floorplan 2_pdn 3_pins 4_place 5_cts 6_groute 7_route final
-.SECONDARY: $(foreach r,$(TOP_REVISIONS),$(foreach s,$(TOP_STAGES),$(TOP_DIR)/$(r)/$(s).odb))
+.SECONDARY: $(foreach r,$(TOP_REVISIONS),$(foreach s,$(TOP_STAGES),$(foreach e,odb def v,$(TOP_DIR)/$(r)/$(s).$(e)))) \
+            $(foreach r,$(TOP_REVISIONS),$(TOP_DIR)/$(r)/final.spef)
 
 # Each recipe sets the revision and the results folder from the target's path.
 top_env = REVISION=$(notdir $(@D)) TOP_RESULTS=$(@D) THREADS=$(THREADS)
@@ -105,9 +106,10 @@ $(foreach r,$(TOP_REVISIONS),top-$(r)-final): top-%-final: $(TOP_DIR)/%/final.gd
 # ----------------------------------------------------------------------------
 # Pictures
 # ----------------------------------------------------------------------------
-$(TOP_DIR)/hda_top_%.png: $(TOP_DIR)/%/4_place.def
+$(TOP_DIR)/hda_top_%.png: $(TOP_DIR)/%/final.def
 	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash flow/top/picture.tcl > $(TOP_DIR)/$*/picture.log 2>&1
+	convert $@ -colors 128 $@
 
 top-pictures: $(foreach r,$(TOP_REVISIONS),$(TOP_DIR)/hda_top_$(r).png)
 

@@ -168,9 +168,9 @@ module slice_four_state_tb;
     prm_word        = 'x;
   endfunction
 
-  // Fills on consecutive edges, each parameter word one edge behind its fill
+  // Fills on consecutive edges, each parameter word two edges behind its fill
   task automatic send_fills(int underlying, int first_index, int count, int first_number);
-    for (int k = 0; k <= count; k++) begin
+    for (int k = 0; k <= count + 1; k++) begin
       idle_inputs();
       if (k < count) begin
         fill_valid      = 1'b1;
@@ -180,8 +180,8 @@ module slice_four_state_tb;
         fill_sequence   = 10'(first_number + k);
         cfg_bump        = 6'd5;
       end
-      if (k > 0) begin
-        prm_word = {8'd200, 8'd20, 8'd4, 8'd2, 8'd10, 24'(k - 1)};
+      if (k > 1) begin
+        prm_word = {8'd200, 8'd20, 8'd4, 8'd2, 8'd10, 24'(k - 2)};
       end
       @(negedge clk);
     end

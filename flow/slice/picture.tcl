@@ -8,7 +8,7 @@ foreach lef $::env(LAYOUT_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-save_image -resolution 0.12 \
+save_image -resolution 0.18 \
     -display_option [list Nets/Power false] \
     -display_option [list Nets/Ground false] \
     -display_option [list "Instances/Physical/*" false] \

@@ -38,7 +38,7 @@ write_timing_model -library_name hda_slice_$corner -cell_name hda_slice $views/h
 # Abstract
 # ----------------------------------------------------------------------------
 # The abstract is written once, with the slow view. Every layer but M6 is
-# closed over the whole slice. M6 keeps the shapes of the slice's own straps
+# closed over the slice, M5 up to its pins. M6 keeps the shapes of the slice's own straps
 # and wires, so that the top can route east to west over the slices on the
 # free M6 tracks, because the band alone has too few tracks for the buses
 # that cross it. SYMMETRY lets the top place mirrored copies.
@@ -49,6 +49,12 @@ if {$corner eq $::env(VIEW_ABSTRACT_CORNER)} {
     set outline [format "%.3f %.3f %.3f %.3f" \
         [expr {double([$die xMin]) / $dbu}] [expr {double([$die yMin]) / $dbu}] \
         [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+
+    # The pins stand on M5 at the north edge, 84 nm deep, so the M5 cover
+    # stops 0.15 um short of that edge to leave them open.
+    set below_pins [format "%.3f %.3f %.3f %.3f" \
+        [expr {double([$die xMin]) / $dbu}] [expr {double([$die yMin]) / $dbu}] \
+        [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu - 0.15}]]
 
     write_abstract_lef -bloat_factor 1 $views/hda_slice.raw.lef
     set source [open $views/hda_slice.raw.lef]
@@ -64,7 +70,9 @@ if {$corner eq $::env(VIEW_ABSTRACT_CORNER)} {
         } elseif {$in_obs && [regexp {^LAYER (\S+) ;} $words -> layer]} {
             set keep [expr {$layer eq "M6"}]
             puts $target $line
-            if {!$keep} {
+            if {$layer eq "M5"} {
+                puts $target "      RECT $below_pins ;"
+            } elseif {!$keep} {
                 puts $target "      RECT $outline ;"
             }
             continue

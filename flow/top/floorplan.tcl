@@ -64,7 +64,10 @@ set macro_area [expr {2 * $param_w * $param_h + 4 * $bank_w * $bank_h}]
 # Width follows from the slice columns, height from the aspect ratio, and the
 # band takes what is left. Side margins are added only when B0 would exceed
 # its utilization limit or the band would not hold the parameter tables.
-set channel  [snap_down $channel_max $grid_x]
+# The column pitch, slice and channel together, is a multiple of grid_x, so
+# that the east slices' pins land on the top's tracks as the west ones do.
+# With the channel alone on the grid, 18 east pins had no access.
+set channel  [expr {[snap_down [expr {$slice_w + $channel_max}] $grid_x] - $slice_w}]
 set band_min [expr {$param_h + 2 * $row_halo}]
 set margin  0.0
 while {1} {
