@@ -273,8 +273,24 @@ lowered.
 
 The first estimate was a slice of about 181 x 152 um (72,000 cells at about
 0.13 um2, 9% for scan flip-flops and 6,950 um2 of macros at 62%) and a die of
-about 374 x 356 um for A0 and 374 x 335 um for B0. The outlines are fixed
-from measured area at RTL freeze, and the figures reached stand in runs/.
+about 374 x 356 um for A0 and 374 x 335 um for B0. The outlines were fixed
+from measured area at RTL freeze.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 683b6c5, after the first routed pass of every
+level. From then on, every RTL change needs a reason from a report, a review
+or a failing test. The outlines that the floorplan reached are listed in the
+table below, and each level's sign-off configuration holds them as goals.
+
+=========  ==========  ===========  ============
+Level      Width (um)  Height (um)  Area (um2)
+=========  ==========  ===========  ============
+Slice      160.488     135.000      21,665.9
+A0 top     342.360     326.160      111,664.1
+B0 top     342.360     306.720      105,008.7
+=========  ==========  ===========  ============
 
 Timing plan
 ===========

@@ -3,10 +3,13 @@ Runs
 ====
 
 Each run that decided something is listed below, with its stage and main
-figures. Setup figures are at SS with 5% OCV and ideal clocks, and SRAM
-timing rests on typical-only views, so every timing figure here is an
-estimate until sign-off. Hold, overflow and DRC are not measured before
-routing.
+figures. Setup figures are at SS with 5% OCV, with ideal clocks up to
+placement and propagated clocks after the tree, and hold is at FF. Figures
+are the router's own unless the stage says sign-off. SRAM timing rests on
+typical-only views, so every timing figure that touches an SRAM is an
+estimate. A "g" marks a figure at global routing, and the overflow column
+gives the share of gcells over capacity or the nets against the tracks
+across a cut.
 
 =====  ==========  ============  =====================  ========  =========  ======  ========  =====  ===========
 Run    Commit      Level         Stage                  WNS (ps)  TNS (ps)   Hold    Overflow  DRC    Area (um2)
@@ -21,6 +24,18 @@ R05    ec1b452     slice         placement              +10.0     0          n/a
 R05    ec1b452     A0 top        placement              +10.1     0          n/a     n/a       n/a    94,670
 R05    ec1b452     B0 top        placement              -9.5      -15.1      n/a     n/a       n/a    94,468
 R06    962f972     A0 top        mutants                n/a       n/a        n/a     n/a       n/a    n/a
+R07    working     slice         detailed route         -55.3 g   n/a        n/a     n/a       1264   n/a
+R08    working     slice         extracted              -1.9      -1.9       -16.2   0         0      14,447
+R09    working     slice         routed repair          +4.5      0          +9.5    0         0      n/a
+R13    6a71dcf     slice         extracted              +4.4      0          +9.7    0         0      14,282
+R13    6a71dcf     slice         sign-off (partial)     pass      0          pass    n/a       0      n/a
+R15    working     A0 top        global placement       n/a       n/a        n/a     n/a       n/a    104% rows
+R16    working     A0 top        clock tree             -904      n/a        -873    n/a       n/a    n/a
+R16    working     B0 top        global route           n/a       n/a        n/a     1713/1253 n/a    n/a
+R17    c264f3e     A0 top        placement, slice lead  -707.1    -203,337   n/a     n/a       n/a    n/a
+R18    683b6c5     A0 top        placement              -305.1    -66,931    n/a     n/a       n/a    n/a
+R18    683b6c5     B0 top        global route           -248.3    -114,587   -340.3  8% >115%  n/a    n/a
+R20    7255b0a     slice         sign-off (whole)       +11.0     0          +9.6    0         0      14,291
 =====  ==========  ============  =====================  ========  =========  ======  ========  =====  ===========
 
 Runs marked "working" ran on RTL that was being changed between commits.
@@ -36,3 +51,6 @@ Records
 - r04_first_bench.rst: first bench run, report-credit stalls and the epoch restart
 - r05_integrated_flow.rst: integrated RTL through placement at every level
 - r06_mutants.rst: mutant survivors and the tests that now catch them
+- r07_slice_routing.rst: the first routed slice, its repairs, views and abstract
+- r08_top_routing.rst: the first routed pass of both tops
+- r09_signoff.rst: whole sign-off runs, flat timing and the own checks

@@ -90,3 +90,19 @@ output_ns = [0.0, 2.0]
 name    = ["*"]
 driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 30.0
+
+# ----------------------------------------------------------------------------
+# Outline at RTL freeze
+# ----------------------------------------------------------------------------
+# 160.488 x 135.000 um, as the floorplan reached it at the freeze
+[[goal]]
+figure = "die_width_um"
+max    = 160.488
+
+[[goal]]
+figure = "die_height_um"
+max    = 135.0
+
+[[goal]]
+figure = "die_area_um2"
+max    = 21665.88

@@ -96,3 +96,19 @@ name      = ["scan_in", "scan_out", "fill*", "rq_*", "gw_*", "hr_*", "s_axil_*"]
 modes     = ["shift"]
 input_ns  = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+
+# ----------------------------------------------------------------------------
+# Outline at RTL freeze
+# ----------------------------------------------------------------------------
+# 342.360 x 326.160 um, as the floorplan reached it at the freeze
+[[goal]]
+figure = "die_width_um"
+max    = 342.360
+
+[[goal]]
+figure = "die_height_um"
+max    = 326.160
+
+[[goal]]
+figure = "die_area_um2"
+max    = 111664.14

@@ -1,0 +1,105 @@
+===============================================
+R20 Whole sign-off runs and the project's checks
+===============================================
+
+Each level was given a whole ``signoff run`` on its routed layout, the slice
+(R20, commit 7255b0a layout with the RTL of 683b6c5) and both tops (R19,
+commit 5072453), with ``--record`` so that runs/signoff.csv holds their
+figures. The project's own checks ran on the same layouts.
+
+Slice
+=====
+
+The slice passed 25 checks and failed two. Lines from its report:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   FAIL  clocks       9 of 10 items passed
+           fail port_skew/func/SS/clk: 0.033086 ns (at most 0.032)
+   FAIL  ir           0 of 2 items passed
+           fail drop/VSS: 5.6044 % (at most 1), 35.3 mV at u_gamma_accum.u_ram.u_macro
+
+The main figures are listed in the table below.
+
+==========================  =============  =====================================
+Figure                      Slice (R20)    Note
+==========================  =============  =====================================
+Setup slack, func SS        +11.0 ps       shift mode +7.6 ns
+Hold slack, func FF         +9.6 ps        SS +25.0 ps
+Clock latency, skew         260 ps, 41 ps  slew at registers 25.4 ps (TT)
+Router and deck DRC         0, 0
+Lines, branches covered     100%, 100%
+Mutants caught              86.7%          control 90%
+Power, SS workload          115.4 mW       SRAM models 99.9 mW of it
+Static drop                 5.60%          limit 1%
+==========================  =============  =====================================
+
+The drop is at the two accumulator register files, which sit one above the
+other between the lanes. The SRAM grid only joins the M5 straps of the core
+grid that cross a macro to its M4 supply pins, and M6 stops at the macro, so
+each accumulator is fed through the ends of about one pair of M5 straps. Three
+changes were tried on a copy of the slice. M6 straps over the macros alone
+raised the drop to 160%, because the core M5 straps no longer crossed the
+macros. M5 and M6 straps of the SRAM grid, with and without a 1 um halo,
+left the rows beside the macros cut off from the grid (2000 supply pins).
+The grid of the first routed slice stands, with the miss listed. A fix will
+need the core's M5 straps kept over the macros with extra M6 straps tied to
+them.
+
+The power figure counts the fake SRAMs at their Liberty power, 8.6 mW for a
+128x64 register file, where the specification states 3 mW. Without the
+SRAMs the slice takes 15.5 mW, so with the stated 31 mW of SRAM power it
+would be 46.5 mW against its 66 mW share. The own power check holds the
+figures as the sign-off command reports them, and fails.
+
+The port skew miss is a single register, ``u_control.gwr_valid_s2``,
+clocked 33 ps after the mean of the 601 port registers (limit 32 ps).
+
+Tops
+====
+
+The routed tops, as the router reports them after extraction, are listed in
+the table below.
+
+=====  ==========  ===========  ==========  ===========  =====
+Top    Setup WNS   Setup TNS    Hold WNS    Hold TNS     DRC
+=====  ==========  ===========  ==========  ===========  =====
+A0     -104.9 ps   -16,094.7    -56.5 ps    -19,042.0    0
+B0     -133.0 ps   -19,278.0    -40.8 ps    -18,531.4    0
+=====  ==========  ===========  ==========  ===========  =====
+
+The sign-off runs of both tops are recorded in signoff/pending by item.
+
+Own checks
+==========
+
+The results of the project's own checks on the routed levels are listed in
+the table below.
+
+==============================  ======  ==============================================
+Check                           Result  Figures
+==============================  ======  ==============================================
+Scan shift, every chain         pass    10 chains at each top, 2 in the slice
+Four-state after reset          pass    top and slice, 600 and 400 cycles
+SLVT share and utilization      pass    slice 20.0%, A0 chip 18.1%, B0 chip 18.7%
+Flat timing, func SS            fail    A0 -84.5 ps setup, B0 -133.0 ps
+Flat timing, hold               fail    A0 -56.5 ps (FF), B0 -43.7 ps (SS)
+Equivalence with the RTL        pass    slice, A0 and B0 final netlists
+Power against the budgets       fail    slice 115.4 mW against 66 mW
+==============================  ======  ==============================================
+
+In flat timing every path between the levels meets, the worst by +34.6 ps
+(``u_epoch.epoch_issue[0]`` into ``u_slice1``), so the misses lie in the
+top's own logic. The scan bench shifted 257 bits through each top chain of
+about 8,150 flops and 4,477 bits through each slice chain at the top.
+
+Not checked
+===========
+
+SRAM timing rests on typical-only views. The fake SRAMs have no layout, so
+DRC and LVS see their pins only.

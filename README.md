@@ -10,82 +10,94 @@ for a 1.5625 GHz core clock, as four copies of one hardened slice (46 SRAMs
 in all with the top's) and a top level in two revisions, A0 and B0, which
 differ only in the top floorplan.
 
-![Placed A0 top level: four slices around the central band, north strip above](doc/images/hda_top_a0.png)
+![Routed A0 top level: four slices around the central band, north strip above](doc/images/hda_top_a0.png)
 
-The design is **not signed off**. The RTL, testbench, constraints and the
-flow through placement are complete at full size at every level. Clock
-trees, routing, GDS and the sign-off runs come next.
+The design is **not signed off**. Every level is routed to GDS and has had a
+whole sign-off run (runs/r09_signoff.rst). The slice passes every check but
+static IR drop and one port register's clock skew. Both tops miss setup and
+hold by up to 133 ps and 57 ps, and the misses stand in
+[signoff/pending](signoff/pending). The RTL is frozen at commit 683b6c5
+(doc/plan.rst, RTL freeze).
 
 ## Targets and results
 
 The table below holds the specification's targets against the latest
-measured figures. Runs are recorded in [runs/](runs/runs.rst).
+measured figures. Runs are recorded in [runs/](runs/runs.rst). Slice
+figures come from its whole sign-off run R20 (commit 7255b0a), top figures
+from the routed tops of R19 (commit 5072453) as the router reports them.
 
-| Target | Specification | Measured | Run, commit |
+| Target | Specification | Measured | Run |
 |---|---|---|---|
-| Fill throughput, workload | at least 2000 fills per 1000 cycles | 2000 | bench `test=workload`, R05, ec1b452 |
-| Fill to first requote, uncontended | at most 14 cycles | 12 | bench `test=ladder_ends`, R05, ec1b452 |
-| Fills on one underlying | accumulate in consecutive cycles (1000 per 1000 cycles) | 1000 | bench `test=same_underlying`, R05, ec1b452 |
-| Setup at 640 ps, SS, 5% OCV, slice | no negative slack after sign-off | +10.0 ps placed, ideal clocks | R05, ec1b452 |
-| Setup at 640 ps, SS, 5% OCV, A0 top | no negative slack after sign-off | +10.1 ps placed, ideal clocks | R05, ec1b452 |
-| Setup at 640 ps, SS, 5% OCV, B0 top | no negative slack after sign-off | -9.5 ps placed, ideal clocks | R05, ec1b452 |
-| Hold with 8 ps, SS and FF | no negative slack | not run yet | |
-| SLVT share | at most 28% of cells | 12.1% (slice, placed) | R01 |
-| Static IR drop | 3% per rail (1% slice, 2% top) | not run yet | |
-| Power at the SS workload | 300 mW (66 mW per slice, 36 mW top) | not run yet | |
-| Slice utilization at placement start | 62% | 61.9% | R02 |
-| B0 top logic utilization | at most 70% | 67.9% | R03 |
+| Fill throughput, workload | at least 2000 fills per 1000 cycles | 2000 | bench `test=workload`, R20 |
+| Fill to first requote, uncontended | at most 14 cycles | 12 | bench, R20 |
+| Fills on one underlying | accumulate in consecutive cycles (1000 per 1000 cycles) | 1000 | bench `test=same_underlying`, R20 |
+| Setup at 640 ps, SS, 5% OCV, 19 ps | no negative slack | slice +11.0 ps; A0 -104.9 ps; B0 -133.0 ps | R20 sign-off; R19 routed |
+| Hold with 8 ps, SS and FF | no negative slack | slice +9.6 ps; A0 -56.5 ps; B0 -40.8 ps | R20 sign-off; R19 routed |
+| SLVT share | at most 28% of cells | slice 20.0%, A0 chip 18.1%, B0 chip 18.7% | `make slvt-share`, R19 |
+| Static IR drop | 3% per rail (1% slice, 2% top) | slice 5.60% | R20 sign-off |
+| Power at the SS workload | 300 mW (66 mW per slice, 36 mW top) | slice 115.4 mW, of which 99.9 mW is the SRAM models' Liberty power (stated: 31 mW) | R20 sign-off |
+| Slice utilization at placement start | 62% | 62.0% | `make slvt-share`, R19 |
+| Router DRC | none | 0 at every level | R19, R20 |
+| Coverage | 90% of lines and branches | 100% and 100% | R20 sign-off |
 
-Cell counts at the latest synthesis are 38,345 per slice (planned 72,000)
-and 34,670 at the top including the four slice boxes and six SRAMs (planned
-28,000). The slice is at the largest window (W = 16), so its count stands as
-measured.
+Cell counts at the latest synthesis are 38,446 per slice (planned 72,000).
+The slice is at the largest window (W = 16), so its count stands as
+measured. Placed with scan, clock trees and fillers, a slice has 48,059
+cells and the A0 top 69,736 outside the slices.
 
 ## Open items
 
-- Mutants pass the sign-off bars (R06). Two survivors remain, for which no
-  effect at the ports was found by reading the design, with no proof yet: a
-  slice clock gate's test enable held on (extra loads of stages that are not
-  valid) and the epoch counter's armed flag cleared at the restart (no cycle
-  arises in which it matters).
-- Scan flops are swapped and stitched in the slice (two chains of 3,968
-  flops) but not yet at the top.
-- The slice has no timing views yet, so paths between the top and the slices
-  are untimed at the top, and flat timing across the hierarchy is not run.
-- Clock trees, hold repair, routing, GDS, IR drop, power and the full
-  sign-off runs are the next stage. Equivalence is not run yet.
-- B0 places at -9.5 ps, within the placement goal of -32 ps but not yet met.
-- The A0 north strip holds only the report side of the hedge monitor, see
-  doc/plan.rst.
+- Top timing: setup and hold misses after the first full route, in the
+  top's own logic (setup TNS -16.1 ns and hold TNS -19.0 ns in A0). The
+  paths between the levels meet in flat timing, by +34.6 ps at worst
+  (runs/r08_top_routing.rst, runs/r09_signoff.rst).
+- Slice IR drop of 5.6% at the accumulator register files, against a 1%
+  share; three grid changes did not close it (runs/r09_signoff.rst).
+- Power: the fake SRAMs' Liberty gives 99.9 mW per slice against the 31 mW
+  that the specification states for them, so the block's total is over the
+  300 mW budget as the sign-off command measures it.
+- Mutant survivors with no port-visible effect found: a slice clock gate's
+  test enable held on, the epoch counter's armed flag at the restart, and a
+  Greeks bank chip enable held on (runs/r06_mutants.rst and
+  runs/r09_signoff.rst).
+- CI now routes every level. The layout steps take about 15 minutes, and
+  the whole CI was not run in this state; it will exceed the aim of 30
+  minutes.
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
-command's lock, design and bench checks at every level, the bench in the
-four-state simulator, the mutants, the flow at full size as far as each level
-goes, the early sign-off runs on the placed layouts, and the floorplan check
-(including a run that must reject a moved pin). Other targets:
+command's lock, design, bench, coverage and mutant checks, the bench in the
+four-state simulator, the flow at full size through detailed routing at
+every level, the sign-off checks of constraints, macros, supplies, routing
+and slack on the routed levels, the equivalence of each level's last netlist
+with the RTL, the early sign-off runs on the placed layouts, the floorplan
+check, and the project's own scan, SLVT and flat timing checks, each with a
+run on a bad input that must fail. Other targets:
 
 | Target | Result |
 |---|---|
-| `make synth` | Synthesis of the slice and of the top |
-| `make place` | Slice and both tops through placement, under build/flow |
-| `make bench` | The testbench through the sign-off command at both tops |
+| `make slice-final slice-views slice-gds` | Routed slice, its LEF abstract and Liberty views at SS, TT and FF, and GDS |
+| `make top-a0-final top-b0-final` | Both tops routed to GDS |
+| `make signoff` | Every level to GDS, a whole sign-off run at each level, then the own checks |
 | `make bench-sim` | Every bench run in the four-state simulator |
-| `make early` | Early sign-off runs on the placed levels |
-| `make floorplan-check` | Utilization, macros, pin sides, layers and chains |
+| `make scan-shift` | A pattern through every scan chain of every level's last netlist |
+| `make four-state` | No control output unknown after reset, at both levels |
+| `make slvt-share`, `make power-budget`, `make flat-timing` | SLVT share and utilization, power against the plan's budgets, flat timing across the hierarchy |
+| `make equiv-slice equiv-top-a0 equiv-top-b0` | Last netlists proved equal to the RTL |
 
 The project needs the installed sign-off command `signoff` (configured in
 signoff/), the ASAP7 platform under `$FLOW_HOME`, OpenROAD for pictures and
-the floorplan check, and the implementation tools named in
-[tools/README.rst](tools/README.rst), which also says which tool runs each
-step. `build/` holds every generated file and is never committed.
+the floorplan and SLVT checks, KLayout for the GDS merge, and the
+implementation tools named in [tools/README.rst](tools/README.rst), which also
+says which tool runs each step. `build/` holds every generated file and is
+never committed.
 
 ## Documents
 
 | Document | Content |
 |---|---|
-| [doc/plan.rst](doc/plan.rst) | Structure, pipeline, clocking, resets, modes, floorplan, budgets and power |
+| [doc/plan.rst](doc/plan.rst) | Structure, pipeline, clocking, resets, modes, floorplan, budgets, power and the RTL freeze |
 | [doc/interface.rst](doc/interface.rst) | Ports, data formats, registers, function and ordering rules |
 | [doc/integration.rst](doc/integration.rst) | Clocks, resets, bring-up and deliverables for chip integration |
 | [doc/design_review.rst](doc/design_review.rst) | Review findings of the plan and the tests that cover them |
