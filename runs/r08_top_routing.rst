@@ -23,7 +23,9 @@ R17    clock gates sized, AXI delay chain, M6       placed with the slice lead m
        open over the slices, slice lead modelled    -707 ps; B0 global route 149% at the slice pin edge
 R18    parameter word registered beside each slice  A0 placed -305 ps in the fenced report select (strip);
        (RTL), upper layers at 0.10 adjustment      B0 placed -82 ps, routed globally with 8% over 115%
-R19    no strip fence, first full route             see the table of runs/runs.rst
+R19    no strip fence, slice pins open in the       routed with no router violation: A0 -104.9 ps setup,
+       abstract, east slices on the tracks, top     -56.5 ps hold; B0 -133.0 ps, -40.8 ps (before it,
+       straps 1 um short of the pin edges           481 and then 18 slice pins had no access)
 =====  ==========================================  ==========================================================
 
 Causes and fixes
@@ -62,6 +64,15 @@ In A0 the report select of the hedge monitor was fenced into the north
 strip, 135 um of wire across the north slices from the lanes, and missed by
 305 ps in R18. The strip now keeps its rows with no fence, so A0 places the
 top logic as B0 does.
+
+The first detailed routes stopped because slice pins had no access point.
+The abstract closed M5 over the whole slice, pins included (481 pins), and
+then the east column stood half an M5 pitch off the top's tracks, because
+only the channel, not the column pitch, was snapped to the macro grid (18
+pins). The abstract's M5 cover now stops 0.15 um short of the pin edge, the
+column pitch is a multiple of the 0.432 um grid, and the top's straps stop
+1 um short of the slices' pin edges. The A0 outline became
+342.360 x 326.160 um.
 
 Not checked here
 ================

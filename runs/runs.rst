@@ -35,6 +35,8 @@ R16    working     B0 top        global route           n/a       n/a        n/a
 R17    c264f3e     A0 top        placement, slice lead  -707.1    -203,337   n/a     n/a       n/a    n/a
 R18    683b6c5     A0 top        placement              -305.1    -66,931    n/a     n/a       n/a    n/a
 R18    683b6c5     B0 top        global route           -248.3    -114,587   -340.3  8% >115%  n/a    n/a
+R19    5072453     A0 top        extracted              -104.9    -16,095    -56.5   n/a       0      n/a
+R19    5072453     B0 top        extracted              -133.0    -19,278    -40.8   n/a       0      n/a
 R20    7255b0a     slice         sign-off (whole)       +11.0     0          +9.6    0         0      14,291
 =====  ==========  ============  =====================  ========  =========  ======  ========  =====  ===========
 
