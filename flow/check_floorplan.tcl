@@ -488,6 +488,20 @@ proc pass_through {master} {
   }
   return [expr {$inputs == 1 && $outputs == 1 || [string match DLL* [$master getName]]}]
 }
+# The gate that holds a scan output low outside scan mode also carries the
+# chain: an AND whose other input is scan_mode.
+proc scan_gate {inst} {
+  if {![string match AND2* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm getIoType] eq "INPUT" && $net ne "NULL" && [$net getName] eq "scan_mode"} {
+      return 1
+    }
+  }
+  return 0
+}
 proc output_net {inst {pin_name ""}} {
   foreach iterm [$inst getITerms] {
     set mterm [$iterm getMTerm]
@@ -502,12 +516,12 @@ proc output_net {inst {pin_name ""}} {
 }
 
 # Each step returns the hops that carry the chain on from a net: a scan input,
-# a slice scan port or an output port. Buffers and inverters count only when
+# a slice scan port or a scan output port. Buffers and inverters count only when
 # they lead to such a hop, because a flop output also feeds its own logic.
 proc direct_hops {net} {
   set hops {}
   foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "OUTPUT"} {
+    if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
       lappend hops [list port [$bterm getName]]
     }
   }
@@ -537,7 +551,7 @@ proc leads_on {net depth} {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     set master [$inst getMaster]
-    if {[$iterm getIoType] eq "INPUT" && ![$master isBlock] && ![is_scan_flop $master] && [pass_through $master]} {
+    if {[$iterm getIoType] eq "INPUT" && ![$master isBlock] && ![is_scan_flop $master] && ([pass_through $master] || [scan_gate $inst])} {
       set out [output_net $inst]
       if {$out ne "NULL" && [leads_on $out [expr {$depth - 1}]]} {
         return 1
@@ -555,9 +569,9 @@ proc chain_next {net} {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     set master [$inst getMaster]
-    if {[$iterm getIoType] eq "INPUT" && ![$master isBlock] && ![is_scan_flop $master] && [pass_through $master]} {
+    if {[$iterm getIoType] eq "INPUT" && ![$master isBlock] && ![is_scan_flop $master] && ([pass_through $master] || [scan_gate $inst])} {
       set out [output_net $inst]
-      if {$out ne "NULL" && [leads_on $out 4]} {
+      if {$out ne "NULL" && [leads_on $out 8]} {
         lappend hops [list cell $inst $out]
       }
     }
@@ -607,12 +621,14 @@ if {!$stitched} {
         set ending [lindex $ports 0 1]
       } elseif {[llength $hops] == 1 && [llength $ports] == 0} {
         lassign [lindex $hops 0] kind inst out
-        if {[info exists on_chain([$inst getName])]} {
+        # A slice carries two chains, so a hop is known by its output too
+        set key [expr {$kind eq "slice" && $out ne "NULL" ? "[$inst getName]|[$out getName]" : [$inst getName]}]
+        if {[info exists on_chain($key)]} {
           set ending "a loop at [$inst getName]"
         } elseif {$out eq "NULL"} {
           set ending "an open output of [$inst getName]"
         } else {
-          set on_chain([$inst getName]) $index
+          set on_chain($key) $index
           if {$kind eq "flop"} {
             incr flops
           }
