@@ -53,6 +53,9 @@ cells and the A0 top 69,736 outside the slices.
   (runs/r08_top_routing.rst, runs/r09_signoff.rst).
 - Slice IR drop of 5.6% at the accumulator register files, against a 1%
   share; three grid changes did not close it (runs/r09_signoff.rst).
+- The slice views are written in functional mode only, so they have no arc
+  to the slice's scan outputs, and the top's `scan_out[9:2]` are untimed.
+  The hedge monitor's banks at the top drop 13.8% (limit 2%).
 - Power: the fake SRAMs' Liberty gives 99.9 mW per slice against the 31 mW
   that the specification states for them, so the block's total is over the
   300 mW budget as the sign-off command measures it.
