@@ -73,7 +73,42 @@ A0     -104.9 ps   -16,094.7    -56.5 ps    -19,042.0    0
 B0     -133.0 ps   -19,278.0    -40.8 ps    -18,531.4    0
 =====  ==========  ===========  ==========  ===========  =====
 
-The sign-off runs of both tops are recorded in signoff/pending by item.
+The whole sign-off run of A0 passed 23 checks, DRC, LVS, routing, power and
+the outline goals among them, and failed six. Two of the six, structure and
+crossings, asked for the unused and fixed ports and for the scan data in
+functional mode to be listed, which commit 3447fe9 did; a run of those two
+checks alone on the same layout then passed. Lines from its report:
+
+.. code-block:: text
+
+   FAIL  slack        26 of 36 items passed
+           fail setup/func/SS: -0.10381 ns, rq_tready to u_requote.show_upper[3]; 371 of 34188 endpoints miss
+           fail hold/func/FF: -0.055226 ns, u_hedge.g_slice[1].u_queue.g_entry[11].data[17]/QN to ...g_entry[6].data[12]/SI; 1810 of 34186 endpoints miss
+   FAIL  ir           0 of 2 items passed
+           fail drop/VDD: 13.844 % (at most 2), 87.2 mV at u_hedge.g_slice[0].u_lane.u_bank.u_macro
+   FAIL  constrained  16 of 19 items passed
+           fail endpoints/func: 8 endpoints are unconstrained: scan_out[2], scan_out[3], ...
+   FAIL  levels       0 of 1 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  goals        6 of 6 items passed
+
+The setup miss is the risk that the specification names: ``rq_tready``
+arrives at 65% of the period and feeds the four-way merge. The hold misses
+are scan shift paths between entries of the hedge queues, where the band's
+rows are full and the router's hold repair could not place its buffers. The
+unconstrained scan outputs come from the slice views, which are written in
+functional mode and so carry no arc to the slice's scan outputs. The drop
+is at the hedge monitor's banks, fed as the slice's register files are.
+
+A0's power figure is 536.3 mW: each slice counts with the 115.4 mW of its own
+run, and 514.7 mW of the total is SRAM and slice macro power. Outside the
+macros the top takes 21.6 mW. With the SRAM power that the specification
+states (31 mW a slice, 10 mW at the top) the block would come to about
+218 mW against the 300 mW budget; this is arithmetic on the reported
+figures, not a measurement.
+
+The B0 run is reported in signoff/pending by item where it finished.
 
 Own checks
 ==========

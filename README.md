@@ -31,13 +31,13 @@ from the routed tops of R19 (commit 5072453) as the router reports them.
 | Fill throughput, workload | at least 2000 fills per 1000 cycles | 2000 | bench `test=workload`, R20 |
 | Fill to first requote, uncontended | at most 14 cycles | 12 | bench, R20 |
 | Fills on one underlying | accumulate in consecutive cycles (1000 per 1000 cycles) | 1000 | bench `test=same_underlying`, R20 |
-| Setup at 640 ps, SS, 5% OCV, 19 ps | no negative slack | slice +11.0 ps; A0 -104.9 ps; B0 -133.0 ps | R20 sign-off; R19 routed |
-| Hold with 8 ps, SS and FF | no negative slack | slice +9.6 ps; A0 -56.5 ps; B0 -40.8 ps | R20 sign-off; R19 routed |
+| Setup at 640 ps, SS, 5% OCV, 19 ps | no negative slack | slice +11.0 ps; A0 -103.8 ps (sign-off); B0 -133.0 ps (router) | R20, R19 |
+| Hold with 8 ps, SS and FF | no negative slack | slice +9.6 ps; A0 -55.2 ps (sign-off); B0 -40.8 ps (router) | R20, R19 |
 | SLVT share | at most 28% of cells | slice 20.0%, A0 chip 18.1%, B0 chip 18.7% | `make slvt-share`, R19 |
-| Static IR drop | 3% per rail (1% slice, 2% top) | slice 5.60% | R20 sign-off |
-| Power at the SS workload | 300 mW (66 mW per slice, 36 mW top) | slice 115.4 mW, of which 99.9 mW is the SRAM models' Liberty power (stated: 31 mW) | R20 sign-off |
+| Static IR drop | 3% per rail (1% slice, 2% top) | slice 5.60%, A0 top 13.8% | R20, R19 sign-off |
+| Power at the SS workload | 300 mW (66 mW per slice, 36 mW top) | slice 115.4 mW, A0 block 536.3 mW; the SRAM models' Liberty gives 99.9 mW a slice where 31 mW is stated | R20, R19 sign-off |
 | Slice utilization at placement start | 62% | 62.0% | `make slvt-share`, R19 |
-| Router DRC | none | 0 at every level | R19, R20 |
+| Router DRC, deck DRC, LVS | none | router 0 at every level; deck DRC and LVS pass at the slice and A0 | R19, R20 |
 | Coverage | 90% of lines and branches | 100% and 100% | R20 sign-off |
 
 Cell counts at the latest synthesis are 38,446 per slice (planned 72,000).
