@@ -108,15 +108,13 @@ states (31 mW a slice, 10 mW at the top) the block would come to about
 218 mW against the 300 mW budget; this is arithmetic on the reported
 figures, not a measurement.
 
-The whole run of B0 had, at the time of this record, passed bench,
-coverage, crossings, structure, equivalence, gate simulation, routing,
-mutants, power, LVS, clocks, SDC and exceptions, and failed slack
+The whole run of B0 passed 24 checks, deck DRC, LVS, routing, structure,
+crossings and the outline goals among them, and failed slack
 (setup -118.3 ps from the parameter source select into the parameter word
 registers beside slice 1, hold -41.4 ps at FF), electrical (403 ps slew at
 SE pins on the scan_en tree, and no buffer between ``scan_clk`` and the
 root multiplexer), drop (13.85% at the hedge banks) and constrained (the
-same scan outputs as A0). Its deck DRC was still running when this record
-was written, so it is not reported here.
+same scan outputs as A0) and levels, since the slice's run is not PASS.
 
 Own checks
 ==========

@@ -38,3 +38,23 @@ hda_top_a0,setup_slack_ns,-0.103814
 hda_top_a0,synth_cells,35309
 hda_top_a0,timed_endpoints,68974
 hda_top_a0,wire_length_um,854493
+hda_top_b0,bench_cycles,6215
+hda_top_b0,bench_fills_per_kcycle,2000
+hda_top_b0,bench_requote_latency_cycles,12
+hda_top_b0,bench_same_underlying_fills_per_kcycle,1000
+hda_top_b0,bench_same_underlying_two_input_fills_per_kcycle,1000
+hda_top_b0,bench_steady_end_ns,2584
+hda_top_b0,bench_steady_start_ns,1304
+hda_top_b0,cell_area_um2,8836.41
+hda_top_b0,core_area_um2,11092.5
+hda_top_b0,die_area_um2,105009
+hda_top_b0,excepted_endpoints,18
+hda_top_b0,exceptions,11
+hda_top_b0,hold_slack_ns,-0.041402
+hda_top_b0,max_delays_ns,0.64
+hda_top_b0,period_ns,0.64
+hda_top_b0,power_mw,531.546
+hda_top_b0,setup_slack_ns,-0.118317
+hda_top_b0,synth_cells,35309
+hda_top_b0,timed_endpoints,68974
+hda_top_b0,wire_length_um,740086

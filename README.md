@@ -37,7 +37,7 @@ from the routed tops of R19 (commit 5072453) as the router reports them.
 | Static IR drop | 3% per rail (1% slice, 2% top) | slice 5.60%, A0 top 13.8% | R20, R19 sign-off |
 | Power at the SS workload | 300 mW (66 mW per slice, 36 mW top) | slice 115.4 mW, A0 block 536.3 mW; the SRAM models' Liberty gives 99.9 mW a slice where 31 mW is stated | R20, R19 sign-off |
 | Slice utilization at placement start | 62% | 62.0% | `make slvt-share`, R19 |
-| Router DRC, deck DRC, LVS | none | router 0 at every level; deck DRC and LVS pass at the slice and A0 | R19, R20 |
+| Router DRC, deck DRC, LVS | none | router 0 at every level; deck DRC and LVS pass at every level | R19, R20 |
 | Coverage | 90% of lines and branches | 100% and 100% | R20 sign-off |
 
 Cell counts at the latest synthesis are 38,446 per slice (planned 72,000).
