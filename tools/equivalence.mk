@@ -27,12 +27,14 @@ EQUIV_TOP_RTL    = $(TOP_RTL)
 
 # Scan outputs are taken off both sides. The reference writer takes off whole
 # ports only, so the slice chains at the top's scan_out[9:2] go unchecked too.
+# A job of its own keeps them on the slice, where scan_mode held at 0 must
+# leave them low, as the top's functional constraints assume.
 EQUIV_SCAN_PORTS = scan_out
 
 comma := ,
 equiv_liberty    = $(subst ' ','$(comma) ',$(foreach file,$(1),'$(file)'))
 
-.PHONY: equiv equiv-slice equiv-top-a0 equiv-top-b0 equiv-top-synth equiv-bad
+.PHONY: equiv equiv-slice equiv-slice-scan-out equiv-top-a0 equiv-top-b0 equiv-top-synth equiv-bad equiv-scan-out-bad
 
 # ----------------------------------------------------------------------------
 # One eqcheck run
@@ -41,7 +43,8 @@ equiv_liberty    = $(subst ' ','$(comma) ',$(foreach file,$(1),'$(file)'))
 # each run works in the real folder under build/ with its inputs in in/.
 #
 # $(1) run name, $(2) top, $(3) netlist, $(4) stages, $(5) RTL,
-# $(6) reference options, $(7) Liberty, $(8) job template, $(9) netlist edit.
+# $(6) reference options, $(7) Liberty, $(8) job template, $(9) netlist edit,
+# $(10) ports taken off both sides.
 # Leaves the tool's status in status, its verdict in verdict.
 define equiv_run
 	for input in $(3) $(4) $(5) $(7); do \
@@ -52,12 +55,12 @@ define equiv_run
 	run=$$(cd $(EQUIV_DIR)/$(1) && pwd -P); \
 	cp $(3) $$run/in/copy.v; \
 	cp -r $(4) $$run/in/stages; \
-	$(SYNTH) ref --top $(2) $(6) $(addprefix --lib ,$(7)) --remove-port $(EQUIV_SCAN_PORTS) \
+	$(SYNTH) ref --top $(2) $(6) $(addprefix --lib ,$(7)) $(addprefix --remove-port ,$(10)) \
 	  --threads $(EQUIV_THREADS) --findings $$run/in/ref.findings -o $$run/in/ref.v $(5) \
 	  > $$run/ref.log 2>&1 || { echo "FAIL  $(1): reference not written (see $$run/ref.log)"; exit 1; }; \
 	$(9) \
-	tclsh $(EQUIV_JOBS)/remove_ports.tcl $(2) $$run/in/copy.v $$run/in/netlist.v $(EQUIV_SCAN_PORTS) > $$run/ports.log 2>&1 \
-	  || { cat $$run/ports.log; echo "FAIL  $(1): scan outputs not removed"; exit 1; }; \
+	$(if $(10),tclsh $(EQUIV_JOBS)/remove_ports.tcl $(2) $$run/in/copy.v $$run/in/netlist.v $(10) > $$run/ports.log 2>&1 \
+	  || { cat $$run/ports.log; echo "FAIL  $(1): scan outputs not removed"; exit 1; },cp $$run/in/copy.v $$run/in/netlist.v); \
 	sed -e "s|@LIBERTY@|$(call equiv_liberty,$(7))|" -e "s|@THREADS@|$(EQUIV_THREADS)|" \
 	  -e "s|@WALL@|$(EQUIV_WALL)|" $(8) > $$run/job.yaml; \
 	start=$$(date +%s); \
@@ -69,9 +72,9 @@ define equiv_run
 endef
 
 # $(1) run name, $(2) top, $(3) netlist, $(4) stages, $(5) RTL,
-# $(6) reference options, $(7) Liberty, $(8) job template
+# $(6) reference options, $(7) Liberty, $(8) job template, $(9) ports taken off
 define equiv_pass
-	@$(call equiv_run,$(1),$(2),$(3),$(4),$(5),$(6),$(7),$(8),); \
+	@$(call equiv_run,$(1),$(2),$(3),$(4),$(5),$(6),$(7),$(8),,$(9)); \
 	if [ $$status -eq 0 ] && [[ "$$verdict" == "Verdict: EQUIVALENT (exit 0)"* ]]; then \
 	  echo "PASS  $(1) in $$seconds s"; \
 	else \
@@ -87,20 +90,23 @@ EQUIV_SLICE_LIBS    = $(LIBS_SLOW) $(SLICE_MACRO_LIBS)
 EQUIV_TOP_OPTIONS   = --blackbox hda_slice
 EQUIV_TOP_LIBS      = $(LIBS_SLOW) $(TOP_MACRO_LIBS)
 
-equiv: equiv-slice equiv-top-a0 equiv-top-b0
+equiv: equiv-slice equiv-slice-scan-out equiv-top-a0 equiv-top-b0
 
 equiv-slice:
-	$(call equiv_pass,slice,hda_slice,$(EQUIV_SLICE_NETLIST),$(EQUIV_SLICE_STAGES),$(EQUIV_SLICE_RTL),$(EQUIV_SLICE_OPTIONS),$(EQUIV_SLICE_LIBS),$(EQUIV_JOBS)/slice.yaml)
+	$(call equiv_pass,slice,hda_slice,$(EQUIV_SLICE_NETLIST),$(EQUIV_SLICE_STAGES),$(EQUIV_SLICE_RTL),$(EQUIV_SLICE_OPTIONS),$(EQUIV_SLICE_LIBS),$(EQUIV_JOBS)/slice.yaml,$(EQUIV_SCAN_PORTS))
+
+equiv-slice-scan-out:
+	$(call equiv_pass,slice_scan_out,hda_slice,$(EQUIV_SLICE_NETLIST),$(EQUIV_SLICE_STAGES),$(EQUIV_SLICE_RTL),$(EQUIV_SLICE_OPTIONS),$(EQUIV_SLICE_LIBS),$(EQUIV_JOBS)/slice_scan_out.yaml,)
 
 equiv-top-a0:
-	$(call equiv_pass,top_a0,hda_top,$(EQUIV_A0_NETLIST),$(EQUIV_TOP_STAGES),$(EQUIV_TOP_RTL),$(EQUIV_TOP_OPTIONS),$(EQUIV_TOP_LIBS),$(EQUIV_JOBS)/top.yaml)
+	$(call equiv_pass,top_a0,hda_top,$(EQUIV_A0_NETLIST),$(EQUIV_TOP_STAGES),$(EQUIV_TOP_RTL),$(EQUIV_TOP_OPTIONS),$(EQUIV_TOP_LIBS),$(EQUIV_JOBS)/top.yaml,$(EQUIV_SCAN_PORTS))
 
 equiv-top-b0:
-	$(call equiv_pass,top_b0,hda_top,$(EQUIV_B0_NETLIST),$(EQUIV_TOP_STAGES),$(EQUIV_TOP_RTL),$(EQUIV_TOP_OPTIONS),$(EQUIV_TOP_LIBS),$(EQUIV_JOBS)/top.yaml)
+	$(call equiv_pass,top_b0,hda_top,$(EQUIV_B0_NETLIST),$(EQUIV_TOP_STAGES),$(EQUIV_TOP_RTL),$(EQUIV_TOP_OPTIONS),$(EQUIV_TOP_LIBS),$(EQUIV_JOBS)/top.yaml,$(EQUIV_SCAN_PORTS))
 
 # The synthesized top, while no layout of it is routed
 equiv-top-synth:
-	$(call equiv_pass,top_synth,hda_top,$(EQUIV_TOP_SYNTH),$(EQUIV_TOP_STAGES),$(EQUIV_TOP_RTL),$(EQUIV_TOP_OPTIONS),$(EQUIV_TOP_LIBS),$(EQUIV_JOBS)/top.yaml)
+	$(call equiv_pass,top_synth,hda_top,$(EQUIV_TOP_SYNTH),$(EQUIV_TOP_STAGES),$(EQUIV_TOP_RTL),$(EQUIV_TOP_OPTIONS),$(EQUIV_TOP_LIBS),$(EQUIV_JOBS)/top.yaml,$(EQUIV_SCAN_PORTS))
 
 # ----------------------------------------------------------------------------
 # Slice netlist with one flop's D and SI swapped
@@ -112,9 +118,26 @@ EQUIV_BAD_EDIT = tclsh tests/cases/equiv_swap_pins.tcl $$run/in/copy.v $$run/in/
                    > $$run/edit.log 2>&1 || { cat $$run/edit.log; echo "FAIL  equiv-bad: netlist not edited"; exit 1; };
 
 equiv-bad: tests/cases/equiv_swap_pins.tcl
-	@$(call equiv_run,bad,hda_slice,$(EQUIV_SLICE_NETLIST),$(EQUIV_SLICE_STAGES),$(EQUIV_SLICE_RTL),$(EQUIV_SLICE_OPTIONS),$(EQUIV_SLICE_LIBS),$(EQUIV_JOBS)/slice.yaml,$(EQUIV_BAD_EDIT)); \
+	@$(call equiv_run,bad,hda_slice,$(EQUIV_SLICE_NETLIST),$(EQUIV_SLICE_STAGES),$(EQUIV_SLICE_RTL),$(EQUIV_SLICE_OPTIONS),$(EQUIV_SLICE_LIBS),$(EQUIV_JOBS)/slice.yaml,$(EQUIV_BAD_EDIT),); \
 	cat $$run/edit.log; \
 	grep -o 'Found difference for PO: .*' $$run/eqcheck.out | head -4; \
+	if [ $$status -eq 1 ] && [[ "$$verdict" == "Verdict: NOT-EQUIVALENT (exit 1)"* ]]; then \
+	  echo "PASS  $@: rejected in $$seconds s"; \
+	else \
+	  echo "FAIL  $@: not rejected as expected, status $$status (see $$run/eqcheck.out)"; exit 1; \
+	fi
+
+# ----------------------------------------------------------------------------
+# Slice netlist with one scan-out gate taking rst_n for scan_mode
+# ----------------------------------------------------------------------------
+# scan_out[0] then follows its chain in functional mode, so the scan-out job
+# must find a difference (exit 1). No answer or a refusal fails.
+EQUIV_SCAN_BAD_EDIT = perl -0pi -e 's/(scan_out_gate_0 \(\.A\([^)]*\),\s*\.B\()scan_mode\)/$${1}rst_n)/ or die "no scan-out gate\n"' \
+                        $$run/in/copy.v > $$run/edit.log 2>&1 || { cat $$run/edit.log; echo "FAIL  equiv-scan-out-bad: netlist not edited"; exit 1; };
+
+equiv-scan-out-bad:
+	@$(call equiv_run,scan_out_bad,hda_slice,$(EQUIV_SLICE_NETLIST),$(EQUIV_SLICE_STAGES),$(EQUIV_SLICE_RTL),$(EQUIV_SLICE_OPTIONS),$(EQUIV_SLICE_LIBS),$(EQUIV_JOBS)/slice_scan_out.yaml,$(EQUIV_SCAN_BAD_EDIT),); \
+	grep -o 'Found difference for PO: .*' $$run/eqcheck.out | head -2; \
 	if [ $$status -eq 1 ] && [[ "$$verdict" == "Verdict: NOT-EQUIVALENT (exit 1)"* ]]; then \
 	  echo "PASS  $@: rejected in $$seconds s"; \
 	else \
