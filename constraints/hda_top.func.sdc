@@ -43,6 +43,11 @@ set_case_analysis 0 [get_ports scan_en]
 # scan_clk is idle outside shift mode, and both root muxes deselect it.
 set_case_analysis 0 [get_ports scan_clk]
 
+# Each slice holds its scan outputs low while scan_mode is low, which its
+# timing view can't state. The slice's equivalence job, run with scan_mode
+# at 0, proves them equal to the RTL's tied-low outputs.
+set_case_analysis 0 [get_pins {u_slice*/scan_out[*]}]
+
 # ----------------------------------------------------------------------------
 # Port environment
 # ----------------------------------------------------------------------------
@@ -81,21 +86,25 @@ set_input_delay  {*}$clk_outside -min 0   $greeks_in
 set_output_delay {*}$clk_outside -max 320 $greeks_out
 set_output_delay {*}$clk_outside -min 0   $greeks_out
 
-# The scan ports carry no data in this mode. They take the south edge's
-# budget on clk so that the paths into the scan-data pins stay constrained.
-set scan_in  [get_ports scan_in*]
+# The scan ports carry no data in this mode. The outputs take the south
+# edge's budget on clk.
 set scan_out [get_ports scan_out*]
-set_input_delay  {*}$clk_outside -max 320 $scan_in
-set_input_delay  {*}$clk_outside -min 0   $scan_in
 set_output_delay {*}$clk_outside -max 320 $scan_out
 set_output_delay {*}$clk_outside -min 0   $scan_out
 
 # With scan_en held low every flop takes D, so a scan input reaches no
-# register in this mode. The slice chains' inputs run straight to pins of
-# slices clocked a slice tree ahead of the top, and would be timed as if
-# they carried data. The equivalence job, which holds scan_en low and leaves
-# scan_in free, proves that no output depends on them.
-set_false_path -from $scan_in
+# register in this mode. The equivalence job, which holds scan_en low and
+# leaves scan_in free, proves that no output depends on them. A chain that
+# starts in the axil_clk domain still makes its input a crossing, so the
+# inputs are bounded by one core period from the port edge rather than cut,
+# and lose only their hold check. Their delay counts from the clock edge
+# itself, since a bound that ignores clock latency would otherwise carry the
+# tree's mean arrival as well.
+set scan_in [get_ports scan_in*]
+set_input_delay -clock clk -max 320 $scan_in
+set_input_delay -clock clk -min 0   $scan_in
+set_max_delay 640 -ignore_clock_latency -from $scan_in
+set_false_path -hold -from $scan_in
 
 # ----------------------------------------------------------------------------
 # South edge, AXI4-Lite, axil_clk

@@ -29,6 +29,31 @@ step() {
     fi
 }
 
+# Two long steps can run side by side: step_start launches one in the
+# background, and step_end waits for it and counts it like step.
+declare -A started_pid started_at
+step_start() {
+    local name=$1
+    shift
+    started_at[$name]=$SECONDS
+    "$@" > build/ci/$name.log 2>&1 &
+    started_pid[$name]=$!
+}
+
+step_end() {
+    local name=$1
+    local log=build/ci/$name.log
+    if wait "${started_pid[$name]}"; then
+        passed=$((passed + 1))
+        echo "PASS  $name  $((SECONDS - ${started_at[$name]})) s"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAIL  $name  $((SECONDS - ${started_at[$name]})) s"
+        tail -25 "$log" | sed 's/^/    /'
+    fi
+}
+
 # A sign-off run passes with PASS, OPEN or PARTIAL as its last line. OPEN
 # means that every failed item is listed in signoff/pending.
 signoff_step() {
@@ -88,13 +113,17 @@ step top_flow    make -j 2 top-a0-final top-b0-final THREADS=6
 routed_checks=constrained,sdc,exceptions,macros,grid,placement,routing,slack
 step routed_slice  signoff_step build/ci/routed_slice.signoff \
     signoff run signoff/hda_slice.toml --only $routed_checks --out build/signoff/routed_slice
-step routed_a0     signoff_step build/ci/routed_a0.signoff \
+step_start routed_a0 signoff_step build/ci/routed_a0.signoff \
     signoff run signoff/hda_top_a0.toml --only $routed_checks --out build/signoff/routed_a0
-step routed_b0     signoff_step build/ci/routed_b0.signoff \
+step_start routed_b0 signoff_step build/ci/routed_b0.signoff \
     signoff run signoff/hda_top_b0.toml --only $routed_checks --out build/signoff/routed_b0
+step_end routed_a0
+step_end routed_b0
 
 # The last netlist of each level against the RTL
 step equiv_slice make equiv-slice
+step equiv_slice_scan_out make equiv-slice-scan-out
+step equiv_scan_out_rejects_bad make equiv-scan-out-bad
 step equiv_a0    make equiv-top-a0
 step equiv_b0    make equiv-top-b0
 step equiv_rejects_bad make equiv-bad

@@ -143,8 +143,8 @@ from   = ["rst_n", "s_axil_aresetn"]
 modes  = ["func"]
 reason = "asynchronous reset pins, each through its two-stage synchronizer"
 
-# Scan data in functional mode. The SDC makes the scan inputs false paths
-# there, so they count as asynchronous.
+# Scan data in functional mode. The SDC bounds the scan inputs with no hold
+# check there, so they count as asynchronous.
 [[crossing]]
 scheme = "static"
 from   = ["scan_in"]
@@ -183,11 +183,12 @@ name     = ["hr_tready"]
 modes    = ["func"]
 input_ns = [0.0, 0.256]
 
-# Scan data pins keep the south edge's budget in functional mode
+# The scan outputs keep the south edge's budget in functional mode. The
+# scan inputs have none there: the SDC bounds them by a set_max_delay from
+# the clock edge, because one chain starts in the axil_clk domain.
 [[timing.port]]
-name      = ["scan_in", "scan_out"]
+name      = ["scan_out"]
 modes     = ["func"]
-input_ns  = [0.0, 0.320]
 output_ns = [0.0, 0.320]
 
 # Shift mode gives every port a fifth of the scan period

@@ -13,16 +13,23 @@ set views  $::env(LAYOUT_DIR)
 read_db $views/final.odb
 
 # ----------------------------------------------------------------------------
-# Constraints without the port driver
+# Constraints without the port driver or the mode
 # ----------------------------------------------------------------------------
 # The driving cell would be counted into every arc of the view, and the top
-# drives each pin with its own cells anyway.
+# drives each pin with its own cells anyway. The scan controls are left free,
+# so that one view carries the scan-in, scan-enable and scan-out arcs that the
+# top times in shift mode besides the functional ones.
 set source [open $::env(LAYOUT_SDC)]
 set target [open $views/views_$corner.sdc w]
 foreach line [split [read $source] "\n"] {
-    if {![string match "set_driving_cell*" [string trimleft $line]]} {
-        puts $target $line
+    set words [string trimleft $line]
+    if {[string match "set_driving_cell*" $words]} {
+        continue
     }
+    if {[string match "set_case_analysis*scan_*" $words]} {
+        continue
+    }
+    puts $target $line
 }
 close $source
 close $target
