@@ -33,19 +33,48 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # ----------------------------------------------------------------------------
-# SRAM grid
+# SRAM grids
 # ----------------------------------------------------------------------------
-# The SRAM supply pins run on M4, so the M5 straps that cross each macro
-# drop onto them.
-set sram_masters {}
+set ram_masters     {}
+set regfile_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] && [$master getName] ni $sram_masters} {
-        lappend sram_masters [$master getName]
+    if {![$master isBlock]} {
+        continue
+    }
+    set name [$master getName]
+    if {[string match fakeregfile_* $name]} {
+        if {$name ni $regfile_masters} {
+            lappend regfile_masters $name
+        }
+    } elseif {$name ni $ram_masters} {
+        lappend ram_masters $name
     }
 }
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_masters -halo {1.0 1.0 1.0 1.0}
-add_pdn_connect -grid sram -layers {M4 M5}
+
+# The SRAM supply pins run on M4, so the M5 straps that cross each Greeks
+# bank drop onto them.
+define_pdn_grid -name ram -voltage_domains CORE -macro -cells $ram_masters -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid ram -layers {M4 M5}
+
+# A register file draws more than a Greeks bank through far fewer supply
+# pins, and only one core pair crosses it. It gets its own M5 pairs, the
+# middle one on the pin centre line, each tied to every M4 pin below and
+# every M6 strap above.
+set pair_width   0.312
+set pair_spacing 0.072
+set pair_pitch   1.920
+set pair_count   3
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+foreach name $regfile_masters {
+    set centre [expr {[[[ord::get_db] findMaster $name] getWidth] / 2.0 / $dbu}]
+    set offset [expr {$centre - ($pair_count - 1) / 2.0 * $pair_pitch - ($pair_width + $pair_spacing) / 2.0}]
+    define_pdn_grid -name $name -voltage_domains CORE -macro -cells $name -grid_over_boundary -halo 0
+    add_pdn_stripe -grid $name -layer M5 -width $pair_width -spacing $pair_spacing \
+        -pitch $pair_pitch -offset $offset -number_of_straps $pair_count
+    add_pdn_connect -grid $name -layers {M4 M5}
+    add_pdn_connect -grid $name -layers {M5 M6}
+}
 
 pdngen
 
