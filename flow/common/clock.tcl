@@ -73,9 +73,15 @@ proc net_driver {net} {
 # Each SRAM gets a buffer of its own beside its clock pins, driven from the
 # net that feeds the nearest leaf buffer, so that it is clocked at the same
 # depth as the flops without loading their leaf net.
+#
+# Several SRAM buffers on that net overload its tree buffer, and the
+# registers of the leaves below it are then clocked over 20 ps late. Each
+# such tree buffer is therefore copied beside itself, on the same input net,
+# and the copy drives the SRAM buffers alone.
 proc hang_sram_clocks {pins buffer_master} {
     set block  [ord::get_db_block]
     set master [[ord::get_db] findMaster $buffer_master]
+    set copies {}
     set by_inst {}
     foreach entry $pins {
         lassign $entry iterm root
@@ -104,6 +110,23 @@ proc hang_sram_clocks {pins buffer_master} {
             error "no leaf of [$root getName] for $name"
         }
         set parent [[[$best getInst] findITerm A] getNet]
+        set parent_driver [net_driver $parent]
+        if {$parent_driver ne "" && [string match BUF* [[[$parent_driver getInst] getMaster] getName]]} {
+            if {![dict exists $copies [$parent getName]]} {
+                set original [$parent_driver getInst]
+                set copy [odb::dbInst_create $block [$original getMaster] sram_clock_driver_[dict size $copies]]
+                set copy_net [odb::dbNet_create $block sram_clock_tap_[dict size $copies]]
+                $copy_net setSigType CLOCK
+                [$copy findITerm A] connect [[$original findITerm A] getNet]
+                [$copy findITerm Y] connect $copy_net
+                lassign [$original getLocation] x y
+                $copy setLocation $x $y
+                $copy setPlacementStatus PLACED
+                puts "[$parent getName] SRAM buffers -> [$copy getName], a copy of [$original getName]"
+                dict set copies [$parent getName] $copy_net
+            }
+            set parent [dict get $copies [$parent getName]]
+        }
 
         set buffer [odb::dbInst_create $block $master sram_clock_buffer_$count]
         set net    [odb::dbNet_create $block sram_clock_$count]
