@@ -180,3 +180,10 @@ ready high and low, credits with both ready inputs held low, every fill
 crossing a hedge threshold, accumulator saturation, shift mode entry and
 exit, the B0 fit, port pin counts, the SRAM read paths, the delay of the
 accumulate loop, and the locked names and keys.
+
+The B0 fit held in the plan's terms, but the plan counted the band's whole
+area against the synthesized cells. Placed and repaired, B0 filled 95.6% of
+its band rows (run R21), so the floorplan now sizes the band over its rows
+with the growth through placement, and the tops were enlarged (doc/plan.rst,
+outline and RTL freeze). The floorplan check holds each placed top at 70%
+of its rows and memories or less.

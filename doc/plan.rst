@@ -264,12 +264,16 @@ the south slices, and north pins along the north edge over the columns.
 
 B0 removes the north strip. The die keeps its width, its south, west and east
 pins and its slice positions, and the north pins keep their order and x
-offsets on the lowered edge. The band is
-sized in A0 so that B0 holds all top logic, scan flip-flops included, at no
-more than 62% utilization before the clock tree and repair. At 70% with one
-site of padding on each cell, the first routed pass (run R15) found 104% of
-the band's free rows taken in A0, so the padding was dropped and the limit
-lowered.
+offsets on the lowered edge. The band is sized in A0 so that B0 holds all
+top logic, placed and repaired, at no more than 70% of its rows and
+memories. The floorplan estimates this from the synthesized cells with scan
+flip-flops, 5% of growth through placement (port buffers and repair), taps
+and memories, over the band's row span less the row halos at the slice
+edges, and widens the die in steps of the macro grid until the estimate is
+62% or less. The first estimate counted the band's whole area against the
+cells as synthesized, and B0's placed rows came out 95.6% full (run R21),
+which left no room for the clock tree's hold repair and overflowed global
+routing. The band grew from 36.72 um to 48.06 um.
 
 The first estimate was a slice of about 181 x 152 um (72,000 cells at about
 0.13 um2, 9% for scan flip-flops and 6,950 um2 of macros at 62%) and a die of
@@ -283,13 +287,17 @@ The RTL is frozen at commit 683b6c5, after the first routed pass of every
 level. From then on, every RTL change needs a reason from a report, a review
 or a failing test. The outlines that the floorplan reached are listed in the
 table below, and each level's sign-off configuration holds them as goals.
+The top outlines were enlarged after the freeze, with the RTL unchanged,
+when B0's placed band was found 95.6% full (run R21, see above). The
+outlines at the freeze were 342.360 x 326.160 um for A0 and
+342.360 x 306.720 um for B0.
 
 =========  ==========  ===========  ============
 Level      Width (um)  Height (um)  Area (um2)
 =========  ==========  ===========  ============
 Slice      160.488     135.000      21,665.9
-A0 top     342.360     326.160      111,664.1
-B0 top     342.360     306.720      105,008.7
+A0 top     355.320     338.310      120,208.3
+B0 top     355.320     318.060      113,013.1
 =========  ==========  ===========  ============
 
 Timing plan

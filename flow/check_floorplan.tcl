@@ -4,7 +4,7 @@
 # ============================================================================
 
 # Levels: slice, top_a0 and top_b0. CHECK_DEF is the placed layout, and
-# CHECK_START_DEF the one at the start of placement, for utilization.
+# CHECK_START_DEF the one at the start of placement, for the slice's utilization.
 # CHECK_HALO is the row halo around the slice's own macros.
 set level     $::env(CHECK_LEVEL)
 set def_file  $::env(CHECK_DEF)
@@ -45,7 +45,7 @@ switch -glob $level {
   top_b0 {
     set ::env(REVISION) [string range $level 4 end]
     source [file join [file dirname [info script]] top settings.tcl]
-    set util_range   [list 0.0 [expr {100.0 * $band_util_max}]]
+    set util_range   {0.0 70.0}
     set halo         $row_halo
     set signal_top   $max_layer
     set supply_top   M9
@@ -134,10 +134,14 @@ if {$level ne "slice"} {
 }
 
 # ----------------------------------------------------------------------------
-# Utilization at the start of placement
+# Utilization
 # ----------------------------------------------------------------------------
-# The slice counts everything over its core. The top counts its own cells
-# and memories over the core less the slices and the channel between them.
+# The slice counts everything over its core at the start of placement. The
+# top counts its placed cells and memories over its rows and memories, since
+# B0 must hold all top logic at no more than 70% once it is placed.
+if {$level ne "slice"} {
+  set start_def $def_file
+}
 set start_db    [load_layout $start_def]
 set start_block [[$start_db getChip] getBlock]
 # A DEF holds no core outline, so the core is taken as the box around the
@@ -173,7 +177,17 @@ foreach inst [$start_block getInsts] {
 if {$level eq "slice"} {
   set free_area $core_area
 } else {
-  set free_area [expr {$core_area - $slice_area - 2 * $slice_h * ($channel_hi - $channel_lo)}]
+  set free_area 0.0
+  foreach row [$start_block getRows] {
+    lassign [box_um [$row getBBox]] x0 y0 x1 y1
+    set free_area [expr {$free_area + ($x1 - $x0) * ($y1 - $y0)}]
+  }
+  foreach inst [$start_block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] && [$master getName] ne $slice_cell} {
+      set free_area [expr {$free_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+  }
 }
 set utilization [expr {100.0 * $cell_area / $free_area}]
 lassign $util_range util_lo util_hi

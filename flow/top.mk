@@ -116,11 +116,10 @@ top-pictures: $(foreach r,$(TOP_REVISIONS),$(TOP_DIR)/hda_top_$(r).png)
 # ----------------------------------------------------------------------------
 # Floorplan check
 # ----------------------------------------------------------------------------
-# Held against the placed layout of each revision, and its utilization
-# against the layout at the start of placement.
+# Held against the placed layout of each revision, its utilization too.
 top-check: $(foreach r,$(TOP_REVISIONS),$(TOP_DIR)/$(r)/4_place.def)
 	@for r in $(TOP_REVISIONS); do \
-	  CHECK_LEVEL=top_$$r CHECK_DEF=$(TOP_DIR)/$$r/4_place.def CHECK_START_DEF=$(TOP_DIR)/$$r/3_pins.def \
+	  CHECK_LEVEL=top_$$r CHECK_DEF=$(TOP_DIR)/$$r/4_place.def \
 	    openroad -exit -no_splash flow/check_floorplan.tcl > $(TOP_DIR)/$$r/check_floorplan.log 2>&1; \
 	  status=$$?; grep -E '^(ok|FAIL|note|floorplan)' $(TOP_DIR)/$$r/check_floorplan.log; \
 	  [ $$status -eq 0 ] || exit 1; \

@@ -64,6 +64,8 @@ set macro_area [expr {2 * $param_w * $param_h + 4 * $bank_w * $bank_h}]
 # Width follows from the slice columns, height from the aspect ratio, and the
 # band takes what is left. Side margins are added only when B0 would exceed
 # its utilization limit or the band would not hold the parameter tables.
+# B0's band rows hold all top logic, which grows by placement_growth from the
+# synthesized netlist to the end of placement (port buffers, repair).
 # The column pitch, slice and channel together, is a multiple of grid_x, so
 # that the east slices' pins land on the top's tracks as the west ones do.
 # With the channel alone on the grid, 18 east pins had no access.
@@ -76,9 +78,9 @@ while {1} {
   set strip_h   [snap [expr {$strip_fraction * $a0_h}] $grid_y]
   set b0_h      [snap_down [expr {$a0_h - $strip_h}] $grid_y]
   set band_h    [expr {$b0_h - 2 * $slice_h}]
-  set top_area  [expr {$die_w * $b0_h - 4 * $slice_w * $slice_h - 2 * $channel * $slice_h}]
+  set top_area  [expr {$die_w * ($band_h - 2 * $row_halo)}]
   set taps_area [expr {$top_area * $tap_w / $tap_distance}]
-  set b0_util   [expr {($cell_area + $scan_area + $taps_area + $macro_area) / $top_area}]
+  set b0_util   [expr {($placement_growth * ($cell_area + $scan_area) + $taps_area + $macro_area) / $top_area}]
   if {$band_h >= $band_min && $b0_util <= $band_util_max} {
     break
   }

@@ -33,11 +33,12 @@ if {$revision ni {a0 b0}} {
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-set aspect_ratio    1.05
-set strip_fraction  0.06
-set channel_max     12.0
-set band_util_max   0.62
-set grid_y          0.27
+set aspect_ratio     1.05
+set strip_fraction   0.06
+set channel_max      12.0
+set band_util_max    0.62
+set placement_growth 1.05
+set grid_y           0.27
 
 # Macro x positions step by 0.432 um, the least multiple of the site width
 # and the M3 and M5 pitches, so that slice pins land on the top's tracks.
