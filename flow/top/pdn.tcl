@@ -28,7 +28,7 @@ define_pdn_grid -name core -voltage_domains CORE -starts_with POWER -pins M9
 # die edge would touch the west pins on M4.
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 11.88 -offset 2.0
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.94  -offset 2.0
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 12.0  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width $m7_width \
   -spacing [expr {$m7_pitch / 2.0 - $m7_width}] -pitch $m7_pitch -offset 1.0
@@ -65,12 +65,26 @@ add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch $v6_cut_pitch
 # ----------------------------------------------------------------------------
 # Memories
 # ----------------------------------------------------------------------------
-# Their supply pins are M4 rails, joined by M5 straps clear of the pin edge.
-define_pdn_grid -name memories -macro -cells [list $param_cell $bank_cell] \
-  -grid_over_boundary -halo 0
-add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.6 -pitch 1.44 -offset 0.7
-add_pdn_connect -grid memories -layers {M4 M5}
-add_pdn_connect -grid memories -layers {M5 M6}
+# Their supply pins are M4 rails. Each memory carries its own straps up to
+# M7, centred on its pins and clear of the pin edge, and lands them on the
+# M8 straps that cross it, because the core M6 and M7 pitches leave a bank
+# with one M6 strap a rail and no M7 strap at all.
+set dbu_per_um [$block getDbUnitsPerMicron]
+foreach {cell m5_pairs m7_pairs} [list $param_cell 7 5 $bank_cell 3 2] {
+  set centre [expr {[[[ord::get_db] findMaster $cell] getWidth] / 2.0 / $dbu_per_um}]
+  set m5_offset [expr {$centre - ($m5_pairs - 1) / 2.0 * 1.92 - (0.312 + 0.072) / 2.0}]
+  set m7_offset [expr {$centre - ($m7_pairs - 1) / 2.0 * 3.0 - (0.544 + 0.4) / 2.0}]
+  define_pdn_grid -name $cell -macro -cells $cell -grid_over_boundary -halo 0
+  add_pdn_stripe -grid $cell -layer M5 -width 0.312 -spacing 0.072 -pitch 1.92 \
+    -offset $m5_offset -number_of_straps $m5_pairs
+  add_pdn_stripe -grid $cell -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.5
+  add_pdn_stripe -grid $cell -layer M7 -width 0.544 -spacing 0.4 -pitch 3.0 \
+    -offset $m7_offset -number_of_straps $m7_pairs
+  add_pdn_connect -grid $cell -layers {M4 M5}
+  add_pdn_connect -grid $cell -layers {M5 M6}
+  add_pdn_connect -grid $cell -layers {M6 M7} -cut_pitch $v6_cut_pitch
+  add_pdn_connect -grid $cell -layers {M7 M8}
+}
 
 pdngen -failed_via_report $results/2_pdn_vias.rpt
 

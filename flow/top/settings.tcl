@@ -76,7 +76,7 @@ set m9_straps        4
 set m9_width         1.6
 set m9_step          4.0
 set m8_width         1.6
-set m8_pitch         12.5
+set m8_pitch         6.25
 set m7_width         0.544
 set m7_pitch         10.8
 set v6_cut_pitch     0.078
