@@ -27,12 +27,13 @@ export SLICE_SCAN_REPORT = $(TOP_SLICE_SCAN)
 export TOP_PRIMARY_VT = $(PRIMARY_VT)
 
 # Stage databases are kept, though pattern rules make them intermediate
-TOP_STAGES = 1_floorplan 2_pdn 3_pins 4_place 5_cts 6_groute 7_route final
+TOP_STAGES = 1_floorplan 2_pdn 3_pins 4_place 5_cts 6_groute 7_route 8_eco final
 .SECONDARY: $(foreach r,$(TOP_REVISIONS),$(foreach s,$(TOP_STAGES),$(foreach e,odb def v,$(TOP_DIR)/$(r)/$(s).$(e)))) \
             $(foreach r,$(TOP_REVISIONS),$(TOP_DIR)/$(r)/final.spef)
 
 # Each recipe sets the revision and the results folder from the target's path.
-top_env = REVISION=$(notdir $(@D)) TOP_RESULTS=$(@D) THREADS=$(THREADS)
+top_env = REVISION=$(notdir $(@D)) TOP_RESULTS=$(@D) THREADS=$(THREADS) \
+          PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_HOOKS=$(PNR_HOOKS)
 
 .PHONY: top-floorplan top-pdn top-pins top-place top-sources top-pictures top-check top-clean
 .PHONY: top-cts top-route top-final top-gds
@@ -63,7 +64,10 @@ $(TOP_DIR)/%/6_groute.odb: $(TOP_DIR)/%/5_cts.odb
 $(TOP_DIR)/%/7_route.odb: $(TOP_DIR)/%/6_groute.odb
 	$(top_env) $(PNR_RUN) -log $(@D)/7_route.log flow/top/detail_route.tcl
 
-$(TOP_DIR)/%/final.odb: $(TOP_DIR)/%/7_route.odb
+$(TOP_DIR)/%/8_eco.odb: $(TOP_DIR)/%/7_route.odb $(PNR_HOOKS)/routed_repair.tcl
+	$(top_env) $(PNR_RUN) -log $(@D)/8_eco.log flow/top/eco.tcl
+
+$(TOP_DIR)/%/final.odb: $(TOP_DIR)/%/8_eco.odb
 	$(top_env) $(PNR_RUN) -log $(@D)/final.log flow/top/final.tcl
 
 # The layer file lists the LEFs relative to the DEF's folder, so it is

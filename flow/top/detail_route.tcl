@@ -1,6 +1,6 @@
 # ============================================================================
 # detail_route.tcl
-# Top detailed routing and filler cells
+# Top detailed routing
 # ============================================================================
 
 set stage_input  6_groute
@@ -12,19 +12,5 @@ file mkdir $results/reports
 
 set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 detailed_route -output_drc $results/reports/7_route_drc.rpt -verbose 1
-
-# ----------------------------------------------------------------------------
-# Fillers
-# ----------------------------------------------------------------------------
-# Each threshold flavour has its own implant layer, so the gaps beside cells
-# of every flavour need fillers of that flavour.
-set fillers {}
-foreach vt {L R SL} {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fillers ${cell}_ASAP7_75t_$vt
-  }
-}
-filler_placement $fillers
-check_placement
 
 write_stage 7_route

@@ -75,6 +75,39 @@ foreach region [$block getRegions] {
 }
 
 buffer_ports -inputs -outputs
+
+# buffer_ports passes by ports under case analysis: the scan clock, which
+# meets the root multiplexers, and the slice chains' scan outputs, which the
+# slices hold low in functional mode. They get their port buffers here.
+# Repair buffers the scan controls once their case analysis is lifted.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getName] in {clk s_axil_aclk scan_en scan_mode} || $net eq "NULL"
+      || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set others [$net getITerms]
+  set buffered [expr {[llength $others] == 1
+    && [string match BUF* [[[[lindex $others 0] getInst] getMaster] getName]]}]
+  if {!$buffered} {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [$net getName]] \
+      -buffer_name port_buffer -net_name port_net
+  }
+}
+
+# Hold repair would otherwise hang its buffers on a port's own net beside
+# the port buffer, so the nets at the ports are kept as they stand. The
+# clocks and the scan controls are left to the tree and to repair.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getName] in {clk s_axil_aclk scan_en scan_mode} || $net eq "NULL"} {
+    continue
+  }
+  if {[$net getSigType] eq "SIGNAL"} {
+    $net setDoNotTouch 1
+  }
+}
+
 estimate_parasitics -placement
 repair_design
 detailed_placement
