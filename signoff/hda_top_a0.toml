@@ -152,13 +152,6 @@ to     = ["u_slice*.scan_in"]
 modes  = ["func"]
 reason = "scan_en holds every scan flop on D in this mode, so scan data reaches no register"
 
-[[crossing]]
-scheme = "static"
-from   = ["u_slice*.scan_out"]
-to     = ["scan_out"]
-modes  = ["func"]
-reason = "each slice holds its scan outputs low with scan_mode in this mode"
-
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
