@@ -38,6 +38,13 @@ R18    683b6c5     B0 top        global route           -248.3    -114,587   -34
 R19    5072453     A0 top        extracted              -104.9    -16,095    -56.5   n/a       0      n/a
 R19    5072453     B0 top        extracted              -133.0    -19,278    -40.8   n/a       0      n/a
 R20    7255b0a     slice         sign-off (whole)       +11.0     0          +9.6    0         0      14,291
+R21    working     slice         sign-off (whole)       +13.3     0          +9.0    0         0      n/a
+R22    working     A0 top        sign-off (whole)       -35.2     -2,169     -39.1   n/a       n/a    n/a
+R22    working     B0 top        sign-off (partial)     -144.6    -18,050    -31.5   n/a       n/a    n/a
+R23    7a54bae     slice         sign-off (whole)       +3.7      0          +9.2    0         0      n/a
+R24    working     A0 top        sign-off (partial)     -119.6    -20,820    -26.7   n/a       n/a    n/a
+R25    36f56d9     A0 top        extracted              -160.1    -32,934    +2.1    n/a       n/a    n/a
+R25    36f56d9     B0 top        extracted              -98.8     -11,622    +3.8    n/a       n/a    n/a
 =====  ==========  ============  =====================  ========  =========  ======  ========  =====  ===========
 
 Runs marked "working" ran on RTL that was being changed between commits.
@@ -56,3 +63,4 @@ Records
 - r07_slice_routing.rst: the first routed slice, its repairs, views and abstract
 - r08_top_routing.rst: the first routed pass of both tops
 - r09_signoff.rst: whole sign-off runs, flat timing and the own checks
+- r10_closure.rst: slice grid and clock, the top band, routed repair at the top

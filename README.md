@@ -12,60 +12,64 @@ differ only in the top floorplan.
 
 ![Routed A0 top level: four slices around the central band, north strip above](doc/images/hda_top_a0.png)
 
-The design is **not signed off**. Every level is routed to GDS and has had a
-whole sign-off run (runs/r09_signoff.rst). The slice passes every check but
-static IR drop and one port register's clock skew. Both tops miss setup and
-hold by up to 133 ps and 57 ps, and the misses stand in
+The design is **not signed off**. Every level is routed to GDS. The slice
+passes every check of its whole sign-off run but static IR drop (1.27% at
+one SRAM clock buffer, against a 1% share; runs/r10_closure.rst). Both tops
+miss setup at the requote merge behind `rq_tready`, AXI4-Lite output hold
+by a few picoseconds, and their 2% drop share, and the misses stand in
 [signoff/pending](signoff/pending). The RTL is frozen at commit 683b6c5
-(doc/plan.rst, RTL freeze).
+(doc/plan.rst, RTL freeze); the top outlines were enlarged after it for B0's
+band, with the RTL unchanged.
 
 ## Targets and results
 
 The table below holds the specification's targets against the latest
 measured figures. Runs are recorded in [runs/](runs/runs.rst). Slice
-figures come from its whole sign-off run R20 (commit 7255b0a), top figures
-from the routed tops of R19 (commit 5072453) as the router reports them.
+figures come from its whole sign-off run R23, top figures from the sign-off
+runs R22 (B0) and R24 (A0) named in runs/r10_closure.rst. The last routed
+tops (R25, commit 36f56d9) read, by the router, -160.1 ps setup and +2.1 ps
+hold in A0 and -98.8 ps and +3.8 ps in B0; they had no sign-off run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Fill throughput, workload | at least 2000 fills per 1000 cycles | 2000 | bench `test=workload`, R20 |
-| Fill to first requote, uncontended | at most 14 cycles | 12 | bench, R20 |
-| Fills on one underlying | accumulate in consecutive cycles (1000 per 1000 cycles) | 1000 | bench `test=same_underlying`, R20 |
-| Setup at 640 ps, SS, 5% OCV, 19 ps | no negative slack | slice +11.0 ps; A0 -103.8 ps (sign-off); B0 -133.0 ps (router) | R20, R19 |
-| Hold with 8 ps, SS and FF | no negative slack | slice +9.6 ps; A0 -55.2 ps (sign-off); B0 -40.8 ps (router) | R20, R19 |
+| Fill throughput, workload | at least 2000 fills per 1000 cycles | 2000 | bench `test=workload`, R23 |
+| Fill to first requote, uncontended | at most 14 cycles | 12 | bench, R23 |
+| Fills on one underlying | accumulate in consecutive cycles (1000 per 1000 cycles) | 1000 | bench `test=same_underlying`, R23 |
+| Setup at 640 ps, SS, 5% OCV, 19 ps | no negative slack | slice +3.7 ps; A0 -119.6 ps; B0 -144.6 ps (sign-off) | R23, R24, R22 |
+| Hold with 8 ps, SS and FF | no negative slack | slice +9.2 ps; A0 -26.7 ps; B0 registers met, outputs -31.5 ps (sign-off) | R23, R24, R22 |
+| Clock port skew | 32 ps | slice 10.1 ps; A0 and B0 pass | R23, R24 |
 | SLVT share | at most 28% of cells | slice 20.0%, A0 chip 18.1%, B0 chip 18.7% | `make slvt-share`, R19 |
-| Static IR drop | 3% per rail (1% slice, 2% top) | slice 5.60%, A0 top 13.8% | R20, R19 sign-off |
-| Power at the SS workload | 300 mW (66 mW per slice, 36 mW top) | slice 115.4 mW, A0 block 536.3 mW; the SRAM models' Liberty gives 99.9 mW a slice where 31 mW is stated | R20, R19 sign-off |
-| Slice utilization at placement start | 62% | 62.0% | `make slvt-share`, R19 |
-| Router DRC, deck DRC, LVS | none | router 0 at every level; deck DRC and LVS pass at every level | R19, R20 |
-| Coverage | 90% of lines and branches | 100% and 100% | R20 sign-off |
+| Static IR drop | 3% per rail (1% slice, 2% top) | slice 1.27%, A0 top 2.82% | R23, R24 |
+| Power at the SS workload | 300 mW (66 mW per slice, 36 mW top) | slice 115.0 mW; the SRAM models' Liberty gives about 100 mW a slice where 31 mW is stated | R23 |
+| Top utilization, placed | B0 at most 70% of its rows | A0 47.3%, B0 66.9% | `make floorplan-check`, R22 |
+| Router DRC, deck DRC, LVS | none | router 0 at every level; slice deck DRC and LVS pass; top DRC and LVS not run on the last layouts | R23, R22 |
+| Coverage | 90% of lines and branches | 100% and 100% | R23 sign-off |
 
 Cell counts at the latest synthesis are 38,446 per slice (planned 72,000).
 The slice is at the largest window (W = 16), so its count stands as
-measured. Placed with scan, clock trees and fillers, a slice has 48,059
-cells and the A0 top 69,736 outside the slices.
+measured.
 
 ## Open items
 
-- Top timing: setup and hold misses after the first full route, in the
-  top's own logic (setup TNS -16.1 ns and hold TNS -19.0 ns in A0). The
-  paths between the levels meet in flat timing, by +34.6 ps at worst
-  (runs/r08_top_routing.rst, runs/r09_signoff.rst).
-- Slice IR drop of 5.6% at the accumulator register files, against a 1%
-  share; three grid changes did not close it (runs/r09_signoff.rst).
-- The slice views are written in functional mode only, so they have no arc
-  to the slice's scan outputs, and the top's `scan_out[9:2]` are untimed.
-  The hedge monitor's banks at the top drop 13.8% (limit 2%).
-- Power: the fake SRAMs' Liberty gives 99.9 mW per slice against the 31 mW
-  that the specification states for them, so the block's total is over the
-  300 mW budget as the sign-off command measures it.
+- Top setup at the requote merge behind `rq_tready` (65% of the period
+  outside the block), where the requote registers are clocked up to 90 ps
+  before the tree's mean, and AXI4-Lite output hold. Flat timing across the
+  hierarchy misses inside the top only.
+- Static drop: the slice at one SRAM clock buffer (1.27%), the tops at the
+  hedge banks (2.8%). The tops' drop is measured with the whole M9 straps
+  as sources, not yet the bump points that the flow writes.
+- Top deck DRC and LVS on the last layouts; R22 found the slice cell in the
+  A0 GDS unlike the slice's own GDS, which had been rewritten during that
+  run.
+- Power: the fake SRAMs' Liberty gives about 100 mW per slice against the
+  31 mW that the specification states for them, so the block's total is
+  over the 300 mW budget as the sign-off command measures it.
 - Mutant survivors with no port-visible effect found: a slice clock gate's
   test enable held on, the epoch counter's armed flag at the restart, and a
   Greeks bank chip enable held on (runs/r06_mutants.rst and
   runs/r09_signoff.rst).
-- CI now routes every level. The layout steps take about 15 minutes, and
-  the whole CI was not run in this state; it will exceed the aim of 30
-  minutes.
+- CI routes every level and runs the routed repair; it takes about 100
+  minutes on this machine, against an aim of 30.
 
 ## Building and testing
 
