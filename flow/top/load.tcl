@@ -43,6 +43,7 @@ if {$::clock_tree_built} {
 set_layer_rc -layer M8 -resistance $m8_resistance
 set_layer_rc -layer M9 -resistance $m9_resistance
 set_dont_use $dont_use_cells
+source $::env(LAYOUT_HOOKS)/repair_options.tcl
 set_thread_count $threads
 
 set block [ord::get_db_block]
