@@ -85,6 +85,29 @@ $(TOP_DIR)/%/final.gds: $(TOP_DIR)/%/final.def $(TOP_SLICE_GDS)
 $(TOP_DIR)/%/power_sources.toml: $(TOP_DIR)/%/2_pdn.odb
 	$(top_env) $(PNR_RUN) -log $(@D)/power_sources.log flow/top/sources.tcl
 
+# ----------------------------------------------------------------------------
+# Bump feed points for sign-off
+# ----------------------------------------------------------------------------
+# The sign-off configurations read the feed points from copies under signoff/,
+# because they must load before any layout exists. The copies are checked
+# against what the floorplan writes after each top run.
+.PHONY: top-sources-check top-sources-check-bad top-sources-update
+
+top-sources-check: top-sources
+	@for rev in $(TOP_REVISIONS); do \
+	  scripts/compare_sources.sh $(TOP_DIR)/$$rev/power_sources.toml signoff/hda_top_$$rev.sources.toml || exit 1; \
+	done
+
+# The check must reject a copy with one VDD point moved by 1 nm
+top-sources-check-bad: $(TOP_DIR)/a0/power_sources.toml
+	awk -F', ' 'BEGIN { OFS = ", " } !moved && $$1 ~ /\["M9"$$/ { $$2 = sprintf("%.3f", $$2 + 0.001); moved = 1 } { print }' \
+	  signoff/hda_top_a0.sources.toml > $(TOP_DIR)/a0/moved_source.toml
+	! cmp -s $(TOP_DIR)/a0/moved_source.toml signoff/hda_top_a0.sources.toml
+	! scripts/compare_sources.sh $(TOP_DIR)/a0/power_sources.toml $(TOP_DIR)/a0/moved_source.toml
+
+top-sources-update: top-sources
+	for rev in $(TOP_REVISIONS); do cp $(TOP_DIR)/$$rev/power_sources.toml signoff/hda_top_$$rev.sources.toml; done
+
 $(TOP_DIR)/%/1_floorplan.def: $(TOP_DIR)/%/1_floorplan.odb ;
 $(TOP_DIR)/%/3_pins.def: $(TOP_DIR)/%/3_pins.odb ;
 $(TOP_DIR)/%/4_place.def: $(TOP_DIR)/%/4_place.odb ;

@@ -139,6 +139,8 @@ step early_b0    signoff_step build/ci/early_b0.signoff \
     signoff run signoff/hda_top_b0.toml --early build/flow/top/b0/4_place.def --out build/signoff/early_b0
 step floorplan   make floorplan-check
 step floorplan_rejects_bad_pin make floorplan-check-bad
+step bump_sources make top-sources-check
+step bump_sources_rejects_bad make top-sources-check-bad
 
 # ----------------------------------------------------------------------------
 # Scan, threshold share and flat timing on the routed levels

@@ -33,6 +33,7 @@ step() {
 # ----------------------------------------------------------------------------
 step slice  make slice-final slice-views slice-gds slice-report
 step tops   make -j 2 top-a0-final top-b0-final THREADS=6
+step bump_sources make top-sources-check
 
 # ----------------------------------------------------------------------------
 # Sign-off, one level at a time

@@ -2,7 +2,7 @@
 # hda_top_a0.toml
 # Sign-off configuration of the A0 top level
 # ============================================================================
-include = "signoff/hda_top_a0.limits.toml"
+include = ["signoff/hda_top_a0.limits.toml", "signoff/hda_top_a0.sources.toml"]
 design  = "design.json"
 patience = 3
 

@@ -52,6 +52,10 @@ foreach bump [bumps $die_w $die_h] {
 # Sign-off list and the drop solver's file
 # ----------------------------------------------------------------------------
 set toml [open $results/power_sources.toml w]
+puts $toml "# [string repeat = 76]"
+puts $toml "# hda_top_$revision.sources.toml"
+puts $toml "# Bump feed points, written by flow/top/sources.tcl"
+puts $toml "# [string repeat = 76]"
 puts $toml "\[power\]"
 foreach net_name {VDD VSS} {
   set entries {}
