@@ -8,5 +8,7 @@
 repair_routed_timing \
     -setup_margin 2 \
     -hold_margin  4 \
+    -more_rounds \
+    -all_gains \
     -design_args  {-slew_margin 20 -cap_margin 10} \
     -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
