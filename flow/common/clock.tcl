@@ -70,6 +70,42 @@ proc net_driver {net} {
     return ""
 }
 
+# Row sites centred on the power net's straps of one layer: {x y orient} of
+# the lower left corner of a cell of the given master.
+proc strap_sites {block master layer} {
+    set straps {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "POWER"} {
+            continue
+        }
+        foreach wire [$net getSWires] {
+            foreach box [$wire getWires] {
+                if {![$box isVia] && [[$box getTechLayer] getName] eq $layer} {
+                    lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
+                }
+            }
+        }
+    }
+
+    set width [$master getWidth]
+    set sites {}
+    foreach row [$block getRows] {
+        set box  [$row getBBox]
+        set step [[$row getSite] getWidth]
+        foreach strap $straps {
+            lassign $strap x bottom top
+            if {$bottom > [$box yMin] || $top < [$box yMax]} {
+                continue
+            }
+            set left [expr {[$box xMin] + round(double($x - $width / 2 - [$box xMin]) / $step) * $step}]
+            if {$left >= [$box xMin] && $left + $width <= [$box xMax]} {
+                lappend sites [list $left [$box yMin] [$row getOrient]]
+            }
+        }
+    }
+    return $sites
+}
+
 # Each SRAM gets a buffer of its own beside its clock pins, driven from the
 # net that feeds the nearest leaf buffer, so that it is clocked at the same
 # depth as the flops without loading their leaf net.
@@ -78,11 +114,20 @@ proc net_driver {net} {
 # registers of the leaves below it are then clocked over 20 ps late. Each
 # such tree buffer is therefore copied beside itself, on the same input net,
 # and the copy drives the SRAM buffers alone.
-proc hang_sram_clocks {pins buffer_master} {
+#
+# A buffer at the pin lands at the end of a row beside the macro halo, where
+# the rails may run several microns to the first strap, and its current then
+# drops over 1% of the supply along them. Given a strap layer, each buffer
+# is placed over the nearest strap of that layer instead.
+proc hang_sram_clocks {pins buffer_master {strap_layer ""}} {
     set block  [ord::get_db_block]
     set master [[ord::get_db] findMaster $buffer_master]
     set copies {}
     set by_inst {}
+    set sites {}
+    if {$strap_layer ne ""} {
+        set sites [strap_sites $block $master $strap_layer]
+    }
     foreach entry $pins {
         lassign $entry iterm root
         dict lappend by_inst [[$iterm getInst] getName] $entry
@@ -136,9 +181,21 @@ proc hang_sram_clocks {pins buffer_master} {
         foreach entry $entries {
             [lindex $entry 0] connect $net
         }
-        $buffer setLocation [expr {int($px)}] [expr {int($py)}]
+        set location [list [expr {int($px)}] [expr {int($py)}] R0]
+        set site_distance 1e18
+        foreach site $sites {
+            lassign $site x y
+            set distance [expr {abs($x + [$master getWidth] / 2 - $px) + abs($y - $py)}]
+            if {$distance < $site_distance} {
+                set site_distance $distance
+                set location $site
+            }
+        }
+        lassign $location x y orient
+        $buffer setOrient $orient
+        $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
-        puts "$name clock pins -> sram_clock_buffer_$count, beside [[$best getInst] getName]"
+        puts "$name clock pins -> sram_clock_buffer_$count at ($x, $y), beside [[$best getInst] getName]"
         incr count
     }
 }
