@@ -17,11 +17,13 @@ set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 # ----------------------------------------------------------------------------
 # The repairs before routing leave hold misses on the scan shift paths and
 # the AXI4-Lite ports, and the scan_en tree's slew grows once it is routed.
-# Case analysis holds the scan controls constant, which hides their slew from
-# repair, so it is lifted for the repair rounds.
-unset_case_analysis [get_ports {scan_en scan_mode}]
+# Case analysis holds scan_en constant, which hides its slew and the shift
+# paths from repair, so it is lifted for the repair rounds. scan_mode stays
+# held, because with it free the scan outputs' paths read about -237 ps in
+# functional timing and the repair judged its rounds by them.
+unset_case_analysis [get_ports scan_en]
 source $::env(LAYOUT_HOOKS)/routed_repair.tcl
-set_case_analysis 0 [get_ports {scan_en scan_mode}]
+set_case_analysis 0 [get_ports scan_en]
 
 # ----------------------------------------------------------------------------
 # Fillers
