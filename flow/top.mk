@@ -72,15 +72,14 @@ $(TOP_DIR)/%/final.odb: $(TOP_DIR)/%/8_eco.odb
 
 # The layer file lists the LEFs relative to the DEF's folder, so it is
 # written there.
-$(TOP_DIR)/%/final.gds: $(TOP_DIR)/%/final.def $(TOP_SLICE_GDS)
+$(TOP_DIR)/%/final.gds: $(TOP_DIR)/%/final.def $(TOP_SLICE_GDS) flow/common/merge_gds.py
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
 	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(@D)/klayout.lyt \
 	  --lef-files $(TECH_LEF) $(CELL_LEFS) $(TOP_MACRO_LEFS) $(TOP_SLICE_LEF) --reference-dir $(@D) \
 	  > $(@D)/gds.log 2>&1
-	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=hda_top -rd in_def=$< \
-	  -rd in_files="$(KIT_GDS) $(TOP_SLICE_GDS)" -rd seal_file= -rd out_file=$@ \
-	  -rd tech_file=$(@D)/klayout.lyt -rd layer_map= \
-	  -r $(FLOW_HOME)/util/def2stream.py >> $(@D)/gds.log 2>&1 || (tail -20 $(@D)/gds.log; exit 1)
+	$(PYTHON_EXE) flow/common/merge_gds.py --tech $(@D)/klayout.lyt --def $< --top hda_top \
+	  --gds $(KIT_GDS) $(TOP_SLICE_GDS) --allow-empty 'fake.*' --out $@ \
+	  >> $(@D)/gds.log 2>&1 || (tail -20 $(@D)/gds.log; exit 1)
 
 $(TOP_DIR)/%/power_sources.toml: $(TOP_DIR)/%/2_pdn.odb
 	$(top_env) $(PNR_RUN) -log $(@D)/power_sources.log flow/top/sources.tcl
