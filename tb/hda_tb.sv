@@ -1940,6 +1940,7 @@ module hda_tb;
       longint origin;
       int     probes [$];
       int     revisits [$];
+      int     boundary [$];
       longint first_epoch;
 
       // EPOCH_LEN 0 is taken as 1, fills on one underlying every cycle
@@ -1980,6 +1981,14 @@ module hda_tb;
         set_param(probes[k], heat_param());
         heat_greeks(probes[k]);
       end
+
+      // A widen level of 40 tells a row decayed for at most five epochs
+      // (width 41 or more after a bump of 40) from one read as zero (39).
+      boundary = '{24, 25, 26, 27, 28, 29, 30, 31};
+      foreach (boundary[k]) begin
+        set_param(boundary[k], param_word(300, 0, 2, 0, 40, 60));
+        heat_greeks(boundary[k]);
+      end
       fill_push(0, 9, 100, 7, 0);
       enable_fills(40);
       origin = epoch_origin;
@@ -1994,12 +2003,34 @@ module hda_tb;
       fill_push(0, 20, 60, -3, origin + 106, origin + 106);
       fill_push(0, 20, 60, 5,  origin + 113, origin + 113);
 
+      // rows of every bank and slice written four epochs before the period
+      // boundaries at epochs 128 and 256 and read four or five epochs later,
+      // when only their previous-period flag keeps them, with the next row
+      // unwritten. A fill issued in the boundary's first cycle still finds
+      // the flags unmoved, so none is read there.
+      fill_push(0, 24, 5,   3,  origin + 248, origin + 248);
+      fill_push(1, 26, 5,   3,  origin + 248, origin + 248);
+      fill_push(0, 25, 5,   3,  origin + 249, origin + 249);
+      fill_push(1, 27, 5,   3,  origin + 249, origin + 249);
+      fill_push(1, 24, 5,   -2, origin + 256, origin + 256);
+      fill_push(1, 26, 5,   -2, origin + 257, origin + 257);
+      fill_push(1, 27, 5,   -2, origin + 258, origin + 258);
+      fill_push(1, 25, 5,   -2, origin + 259, origin + 259);
+      fill_push(1, 30, 120, 3,  origin + 504, origin + 504);
+      fill_push(1, 31, 120, 3,  origin + 505, origin + 505);
+      fill_push(1, 28, 120, -2, origin + 512, origin + 512);
+      fill_push(1, 30, 120, -2, origin + 513, origin + 513);
+      fill_push(1, 31, 120, -2, origin + 514, origin + 514);
+      fill_push(1, 29, 120, -2, origin + 515, origin + 515);
+
       // rows stamped near period ends, and in every slice rows read again
       // three epochs after their write in periods 1, 2 and 3
       fill_push(0, 17, 3,  11, origin + 253, origin + 253);
       fill_push(0, 5,  20, 13, origin + 254, origin + 254);
       fill_push(0, 13, 60, 17, origin + 255, origin + 255);
       period_pairs(revisits, origin + 300);
+      fill_push(0, 28, 120, 3,  origin + 504, origin + 504);
+      fill_push(0, 29, 120, 3,  origin + 505, origin + 505);
       fill_push(0, 17, 3,  19, origin + 509, origin + 509);
       fill_push(0, 9,  100, 23, origin + 511, origin + 511);
       period_pairs(revisits, origin + 600);
@@ -2232,6 +2263,45 @@ module hda_tb;
       axil_write(ADDR_CTRL, 32'h0000_0201);
     endtask
 
+    // Heat terms one below a multiple of 2^16 (4161 * 63 = 4 * 2^16 - 1)
+    // and exactly on one, at full intensity, in every lane of every slice.
+    // The widen level sits on the rounded term, so a lane that is off by one
+    // in either direction changes its action. The two windows give every
+    // lane both gamma signs.
+    task automatic heat_rounding(int list [$]);
+      int     gains [13];
+      int     sizes [13];
+      int     level;
+      int     base;
+      longint gamma [4];
+      gains = '{1, 3, 19, 57, 73, 219, 2, 4, 8, 16, 32, 64, 128};
+      sizes = '{4161, 1387, 219, 73, 57, 19, 32768, 16384, 8192, 4096, 2048, 1024, 512};
+      axil_write(ADDR_CTRL, 32'h0000_3F01);
+      for (int c = 0; c < 13; c++) begin
+        level = (c < 6) ? 4 : 63;
+        foreach (list[k]) begin
+          base = random_range(0, 150);
+          set_param(list[k], param_word(24'hFFFFFF, base, gains[c], 0, base + level, base + level + 1));
+          for (int w = 0; w < 8; w++) begin
+            for (int s = 0; s < 4; s++) begin
+              gamma[s] = ((w / 4 + s) % 2 == 0 && sizes[c] < 32768) ? sizes[c] : -sizes[c];
+            end
+            gw_queue.push_back(greeks_beat(list[k], w,
+                                           random_long(-32767, 32767), gamma[0], random_long(-32767, 32767), gamma[1],
+                                           random_long(-32767, 32767), gamma[2], random_long(-32767, 32767), gamma[3]));
+          end
+        end
+        greeks_wait();
+        foreach (list[k]) begin
+          fill_push(k % 2, list[k], 0, random_long(-400, 400));
+          fill_push(k % 2, list[k], 22, random_long(-400, 400));
+        end
+        fills_sent();
+        settle();
+      end
+      axil_write(ADDR_CTRL, 32'h0000_0201);
+    endtask
+
     task automatic test_limits();
       bit [31:0] status;
       axil_write(ADDR_EPOCH_LEN, 16'hFFFF);
@@ -2309,6 +2379,9 @@ module hda_tb;
 
       // width multipliers clipped at 255, with and without tilt
       width_limits('{40, 41, 42, 43});
+
+      // heat terms at the rounding of the width
+      heat_rounding('{44, 45, 46, 47});
 
       // a saturation after the clear sets the flag again, and a core reset keeps it
       fill_push(0, 1, 9, 8388607);
