@@ -89,7 +89,10 @@ The findings and their dispositions are listed in the table below.
      - Serious
      - M9 straps under each 16 um pad with a source at each crossing, and a
        power budget (revised by R2-4).
-     - The first power and IR runs at every level, against the budget.
+     - The first power and IR runs at every level, against the budget. The
+       tops' drop is read from the feed points under the bumps
+       (``signoff/hda_top_*.sources.toml``, checked against the floorplan by
+       ``make top-sources-check``).
    * - DR-8
      - Ready driving the enables of a 145-bit output register and a 145-bit
        skid register takes about 243 ps in LVT with derate, against 205 ps.
