@@ -31,7 +31,7 @@ R13    6a71dcf     slice         extracted              +4.4      0          +9.
 R13    6a71dcf     slice         sign-off (partial)     pass      0          pass    n/a       0      n/a
 R15    working     A0 top        global placement       n/a       n/a        n/a     n/a       n/a    104% rows
 R16    working     A0 top        clock tree             -904      n/a        -873    n/a       n/a    n/a
-R16    working     B0 top        global route           n/a       n/a        n/a     1713/1253 n/a    n/a
+R16    working     B0 top        global route           n/a       n/a        n/a     137% cut  n/a    n/a
 R17    c264f3e     A0 top        placement, slice lead  -707.1    -203,337   n/a     n/a       n/a    n/a
 R18    683b6c5     A0 top        placement              -305.1    -66,931    n/a     n/a       n/a    n/a
 R18    683b6c5     B0 top        global route           -248.3    -114,587   -340.3  8% >115%  n/a    n/a
@@ -45,6 +45,20 @@ R23    7a54bae     slice         sign-off (whole)       +3.7      0          +9.
 R24    working     A0 top        sign-off (partial)     -119.6    -20,820    -26.7   n/a       n/a    n/a
 R25    36f56d9     A0 top        extracted              -160.1    -32,934    +2.1    n/a       n/a    n/a
 R25    36f56d9     B0 top        extracted              -98.8     -11,622    +3.8    n/a       n/a    n/a
+R26    working     A0 top        global route           -106.9 g  -5,390     -55.0   n/a       n/a    n/a
+R26    working     B0 top        global route           -73.9 g   -2,693     -57.8   n/a       n/a    n/a
+R27    eb1e275     A0 top        global route           -17.2 g   -1,352     -72.0   n/a       n/a    n/a
+R27    eb1e275     A0 top        extracted              -115.1    -13,311    +3.1    n/a       24     99,658
+R27    eb1e275     B0 top        extracted              -69.5     -11,385    +2.0    n/a       24     99,161
+R27    eb1e275     A0 top        sign-off (whole)       -108.5    n/a        -32.3   n/a       944    n/a
+R28    working     A0 top        routed repair          -24.2     -6,352     -37.3   n/a       n/a    n/a
+R28    working     B0 top        routed repair          -49.1     -6,917     +1.2    n/a       n/a    n/a
+R29    5b7afa4     slice         extracted              +2.8      0          +8.9    0         0      14,196
+R29    5b7afa4     A0 top        extracted              -71.6     -3,868     -13.4   n/a       16     101,173
+R29    5b7afa4     B0 top        extracted              -68.2     -6,845     +2.7    n/a       16     99,359
+R29    5b7afa4     slice         sign-off (whole)       +14.8     0          +8.6    0         0      n/a
+R29    5b7afa4     A0 top        sign-off (whole)       -83.6     -5,681     -31.3   n/a       940    n/a
+R29    5b7afa4     B0 top        sign-off (partial)     -72.3     -5,629     -39.7   n/a       938    n/a
 =====  ==========  ============  =====================  ========  =========  ======  ========  =====  ===========
 
 Runs marked "working" ran on RTL that was being changed between commits.
@@ -64,3 +78,4 @@ Records
 - r08_top_routing.rst: the first routed pass of both tops
 - r09_signoff.rst: whole sign-off runs, flat timing and the own checks
 - r10_closure.rst: slice grid and clock, the top band, routed repair at the top
+- r11_top_repair.rst: top repair prices, routed repair, slice clock buffers on straps, the top's GDS merge and bump feed points

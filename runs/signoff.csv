@@ -6,18 +6,18 @@ hda_slice,bench_same_underlying_fills_per_kcycle,1000
 hda_slice,bench_same_underlying_two_input_fills_per_kcycle,1000
 hda_slice,bench_steady_end_ns,2584
 hda_slice,bench_steady_start_ns,1304
-hda_slice,cell_area_um2,7178.68
+hda_slice,cell_area_um2,7126.46
 hda_slice,core_area_um2,21579.2
 hda_slice,die_area_um2,21665.9
 hda_slice,excepted_endpoints,0
 hda_slice,exceptions,4
-hda_slice,hold_slack_ns,0.009169
+hda_slice,hold_slack_ns,0.008593
 hda_slice,period_ns,0.64
-hda_slice,power_mw,114.984
-hda_slice,setup_slack_ns,0.00368
+hda_slice,power_mw,114.905
+hda_slice,setup_slack_ns,0.014797
 hda_slice,synth_cells,38446
 hda_slice,timed_endpoints,33912
-hda_slice,wire_length_um,270164
+hda_slice,wire_length_um,267813
 hda_top_a0,bench_cycles,6215
 hda_top_a0,bench_fills_per_kcycle,2000
 hda_top_a0,bench_requote_latency_cycles,12
@@ -25,19 +25,19 @@ hda_top_a0,bench_same_underlying_fills_per_kcycle,1000
 hda_top_a0,bench_same_underlying_two_input_fills_per_kcycle,1000
 hda_top_a0,bench_steady_end_ns,2584
 hda_top_a0,bench_steady_start_ns,1304
-hda_top_a0,cell_area_um2,12051.4
+hda_top_a0,cell_area_um2,13309.5
 hda_top_a0,core_area_um2,71472.6
 hda_top_a0,die_area_um2,120208
 hda_top_a0,excepted_endpoints,28
 hda_top_a0,exceptions,13
-hda_top_a0,hold_slack_ns,-0.039118
+hda_top_a0,hold_slack_ns,-0.03128
 hda_top_a0,max_delays_ns,0.64
 hda_top_a0,period_ns,0.64
-hda_top_a0,power_mw,536.804
-hda_top_a0,setup_slack_ns,-0.03523
+hda_top_a0,power_mw,536.65
+hda_top_a0,setup_slack_ns,-0.083566
 hda_top_a0,synth_cells,35275
 hda_top_a0,timed_endpoints,68992
-hda_top_a0,wire_length_um,811616
+hda_top_a0,wire_length_um,830849
 hda_top_b0,bench_cycles,6215
 hda_top_b0,bench_fills_per_kcycle,2000
 hda_top_b0,bench_requote_latency_cycles,12
@@ -45,16 +45,16 @@ hda_top_b0,bench_same_underlying_fills_per_kcycle,1000
 hda_top_b0,bench_same_underlying_two_input_fills_per_kcycle,1000
 hda_top_b0,bench_steady_end_ns,2584
 hda_top_b0,bench_steady_start_ns,1304
-hda_top_b0,cell_area_um2,8836.41
-hda_top_b0,core_area_um2,11092.5
-hda_top_b0,die_area_um2,105009
-hda_top_b0,excepted_endpoints,18
-hda_top_b0,exceptions,11
-hda_top_b0,hold_slack_ns,-0.041402
+hda_top_b0,cell_area_um2,11514
+hda_top_b0,core_area_um2,15541.7
+hda_top_b0,die_area_um2,113013
+hda_top_b0,excepted_endpoints,28
+hda_top_b0,exceptions,13
+hda_top_b0,hold_slack_ns,-0.039704
 hda_top_b0,max_delays_ns,0.64
 hda_top_b0,period_ns,0.64
-hda_top_b0,power_mw,531.546
-hda_top_b0,setup_slack_ns,-0.118317
-hda_top_b0,synth_cells,35309
-hda_top_b0,timed_endpoints,68974
-hda_top_b0,wire_length_um,740086
+hda_top_b0,power_mw,533.088
+hda_top_b0,setup_slack_ns,-0.072295
+hda_top_b0,synth_cells,35275
+hda_top_b0,timed_endpoints,68992
+hda_top_b0,wire_length_um,713216
