@@ -13,10 +13,10 @@ differ only in the top floorplan.
 ![Routed A0 top level: four slices around the central band, north strip above](doc/images/hda_top_a0.png)
 
 The design is **not signed off**. Every level is routed to GDS. The slice
-passes every check of its whole sign-off run but static IR drop (1.27% at
-one SRAM clock buffer, against a 1% share; runs/r10_closure.rst). Both tops
-miss setup at the requote merge behind `rq_tready`, AXI4-Lite output hold
-by a few picoseconds, and their 2% drop share, and the misses stand in
+passes its whole sign-off run (SIGNOFF PASS, run R29 in
+runs/r11_top_repair.rst). Both tops miss setup at SS from `rq_tready` into
+the requote output registers, AXI4-Lite output hold at FF, and their 2%
+static drop share at the hedge monitor's banks, and the misses stand in
 [signoff/pending](signoff/pending). The RTL is frozen at commit 683b6c5
 (doc/plan.rst, RTL freeze); the top outlines were enlarged after it for B0's
 band, with the RTL unchanged.
@@ -24,26 +24,26 @@ band, with the RTL unchanged.
 ## Targets and results
 
 The table below holds the specification's targets against the latest
-measured figures. Runs are recorded in [runs/](runs/runs.rst). Slice
-figures come from its whole sign-off run R23, top figures from the sign-off
-runs R22 (B0) and R24 (A0) named in runs/r10_closure.rst. The last routed
-tops (R25, commit 36f56d9) read, by the router, -160.1 ps setup and +2.1 ps
-hold in A0 and -98.8 ps and +3.8 ps in B0; they had no sign-off run.
+measured figures. Runs are recorded in [runs/](runs/runs.rst). Every figure
+comes from the sign-off runs R29 on the layouts of commit 5b7afa4 (slice and
+A0 whole runs, B0 a run of every check but the RTL-only bench, coverage,
+mutant and RTL checks), unless another run is named.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Fill throughput, workload | at least 2000 fills per 1000 cycles | 2000 | bench `test=workload`, R23 |
-| Fill to first requote, uncontended | at most 14 cycles | 12 | bench, R23 |
-| Fills on one underlying | accumulate in consecutive cycles (1000 per 1000 cycles) | 1000 | bench `test=same_underlying`, R23 |
-| Setup at 640 ps, SS, 5% OCV, 19 ps | no negative slack | slice +3.7 ps; A0 -119.6 ps; B0 -144.6 ps (sign-off) | R23, R24, R22 |
-| Hold with 8 ps, SS and FF | no negative slack | slice +9.2 ps; A0 -26.7 ps; B0 registers met, outputs -31.5 ps (sign-off) | R23, R24, R22 |
-| Clock port skew | 32 ps | slice 10.1 ps; A0 and B0 pass | R23, R24 |
-| SLVT share | at most 28% of cells | slice 20.0%, A0 chip 18.1%, B0 chip 18.7% | `make slvt-share`, R19 |
-| Static IR drop | 3% per rail (1% slice, 2% top) | slice 1.27%, A0 top 2.82% | R23, R24 |
-| Power at the SS workload | 300 mW (66 mW per slice, 36 mW top) | slice 115.0 mW; the SRAM models' Liberty gives about 100 mW a slice where 31 mW is stated | R23 |
-| Top utilization, placed | B0 at most 70% of its rows | A0 47.3%, B0 66.9% | `make floorplan-check`, R22 |
-| Router DRC, deck DRC, LVS | none | router 0 at every level; slice deck DRC and LVS pass; top DRC and LVS not run on the last layouts | R23, R22 |
-| Coverage | 90% of lines and branches | 100% and 100% | R23 sign-off |
+| Fill throughput, workload | at least 2000 fills per 1000 cycles | 2000 | bench `test=workload`, R29 |
+| Fill to first requote, uncontended | at most 14 cycles | 12 | bench, R29 |
+| Fills on one underlying | accumulate in consecutive cycles (1000 per 1000 cycles) | 1000 | bench `test=same_underlying`, R29 |
+| Setup at 640 ps, SS, 5% OCV, 19 ps | no negative slack | slice +14.8 ps; A0 -83.6 ps; B0 -72.3 ps | R29 |
+| Hold with 8 ps, SS and FF | no negative slack | slice +8.6 ps; A0 -3.1 ps (registers), -31.3 ps (AXI4-Lite outputs); B0 -8.8 ps (shift), -39.7 ps (AXI4-Lite outputs) | R29 |
+| Clock port skew | 32 ps | slice 11.8 ps; A0 and B0 pass | R29 |
+| SLVT share | at most 28% of cells | slice 14.1%, A0 chip 14.1%, B0 chip 14.2% | `make slvt-share`, R29 |
+| Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.87%; A0 top 4.58%; B0 top 4.86% (at the bump feed points) | R29 |
+| Power at the SS workload | 300 mW (66 mW per slice, 36 mW top) | slice 114.9 mW; the SRAM models' Liberty gives about 100 mW a slice where 31 mW is stated | R29 |
+| Top utilization, placed | B0 at most 70% of its rows | A0 47.9%, B0 67.9% | `make floorplan-check`, R29 |
+| Router DRC, deck DRC, LVS | none | router: slice 0, tops 16 V6 cut-spacing markers each; deck DRC: slice pass, A0 3 rules, B0 2 rules (M4 width over slice 3, M5 and V5 spacing at slice pin edges); LVS: every level passes | R29 |
+| Coverage | 90% of lines and branches | 100% and 100% | R29 sign-off |
+| Mutants | sign-off bars | slice 28 of 30 (93.3%), control 18 of 20 | R29 sign-off |
 
 Cell counts at the latest synthesis are 38,446 per slice (planned 72,000).
 The slice is at the largest window (W = 16), so its count stands as
@@ -51,23 +51,26 @@ measured.
 
 ## Open items
 
-- Top setup at the requote merge behind `rq_tready` (65% of the period
-  outside the block), where the requote registers are clocked up to 90 ps
-  before the tree's mean, and AXI4-Lite output hold. Flat timing across the
-  hierarchy misses inside the top only.
-- Static drop: the slice at one SRAM clock buffer (1.27%), the tops at the
-  hedge banks (2.8%). The tops' drop is measured with the whole M9 straps
-  as sources, not yet the bump points that the flow writes.
-- Top deck DRC and LVS on the last layouts; R22 found the slice cell in the
-  A0 GDS unlike the slice's own GDS, which had been rewritten during that
-  run.
+- Top setup from `rq_tready` (65% of the period outside the block) into the
+  requote output registers, which are clocked about 90 ps before the port
+  reference at SS and 50 ps after it at FF, so that the input's setup at SS
+  and its hold at FF cannot both be met with this tree. The fix lies in a
+  clock tree whose port branches track the mean arrival at both corners.
+- AXI4-Lite output hold at FF under the 50 ps phase tolerance of
+  `axil_clk`, and one shift-mode hold miss at `scan_in[1]`.
+- The tops' static drop at the hedge monitor's banks, now read from the
+  bump feed points (A0 4.58%, B0 4.86%), against 2%.
+- Top deck DRC: 934 (A0) and 936 (B0) M4.W.3 markers in the top's own wires
+  over slice 3, and M5 and V5 spacing markers at the slices' north pin edges;
+  the router's 16 V6 cut-spacing markers a top where the M7 straps land on
+  the west slices' supply pins. Causes not traced.
 - Power: the fake SRAMs' Liberty gives about 100 mW per slice against the
   31 mW that the specification states for them, so the block's total is
   over the 300 mW budget as the sign-off command measures it.
-- Mutant survivors with no port-visible effect found: a slice clock gate's
-  test enable held on, the epoch counter's armed flag at the restart, and a
-  Greeks bank chip enable held on (runs/r06_mutants.rst and
-  runs/r09_signoff.rst).
+- Flat timing across the hierarchy misses (signoff/pending, flat_timing).
+- Mutant survivors with no port-visible effect: clock-gate test enables and
+  an SRAM read enable held on, and one Greeks bank enable held on
+  (runs/r06_mutants.rst, runs/r11_top_repair.rst).
 - CI routes every level and runs the routed repair; it takes about 100
   minutes on this machine, against an aim of 30.
 
