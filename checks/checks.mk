@@ -78,14 +78,20 @@ power-budget:
 	@timeout $(CHECKS_LIMIT) python3 checks/power/power_budget.py $(POWER_SLICE_REPORT) \
 	  a0=$(POWER_TOP_A0_REPORT) b0=$(POWER_TOP_B0_REPORT)
 
-# The check must fail on a B0 report whose power figure is missing
+# The check must fail on a B0 report whose power figure is missing, and on a
+# slice instance table that lacks one of the SRAMs
 power-budget-bad:
 	@mkdir -p $(CHECKS_DIR)
-	@python3 checks/power/power_budget.py tests/cases/power_slice.json \
-	  a0=tests/cases/power_top.json b0=tests/cases/power_top_missing.json > $(CHECKS_DIR)/power_budget_bad.log 2>&1; \
+	@python3 checks/power/power_budget.py tests/cases/power_slice/report.json \
+	  a0=tests/cases/power_top/report.json b0=tests/cases/power_top_missing/report.json > $(CHECKS_DIR)/power_budget_bad.log 2>&1; \
 	status=$$?; \
 	cat $(CHECKS_DIR)/power_budget_bad.log; \
-	[ $$status -ne 0 ] && grep -q '^FAIL  .*power_top_missing.json: the figure power_mw is missing' $(CHECKS_DIR)/power_budget_bad.log
+	[ $$status -ne 0 ] && grep -q '^FAIL  .*power_top_missing/report.json: the figure power_mw is missing' $(CHECKS_DIR)/power_budget_bad.log
+	@python3 checks/power/power_budget.py tests/cases/power_slice_short/report.json \
+	  a0=tests/cases/power_top/report.json > $(CHECKS_DIR)/power_budget_short.log 2>&1; \
+	status=$$?; \
+	cat $(CHECKS_DIR)/power_budget_short.log; \
+	[ $$status -ne 0 ] && grep -q '^FAIL  .*power_slice_short/power/instances.tsv has no instance of fakeregfile_32x46' $(CHECKS_DIR)/power_budget_short.log
 
 # ----------------------------------------------------------------------------
 # Flat timing of the top with the slices as logic
