@@ -27,9 +27,14 @@ export SLICE_SCAN_REPORT = $(TOP_SLICE_SCAN)
 export TOP_PRIMARY_VT = $(PRIMARY_VT)
 
 # Stage databases are kept, though pattern rules make them intermediate
-TOP_STAGES = 1_floorplan 2_pdn 3_pins 4_place 5_cts 6_groute 7_route 8_eco final
+TOP_STAGES = 1_floorplan 2_pdn 3_pins 4_place 5_cts 6_groute 7_route 8_eco 9_shift final
 .SECONDARY: $(foreach r,$(TOP_REVISIONS),$(foreach s,$(TOP_STAGES),$(foreach e,odb def v,$(TOP_DIR)/$(r)/$(s).$(e)))) \
             $(foreach r,$(TOP_REVISIONS),$(TOP_DIR)/$(r)/final.spef)
+
+# The tops' results follow the thread count, so it is pinned for every top
+# stage, whatever the rest of the build runs at.
+TOP_THREADS ?= 6
+$(TOP_DIR)/%: private THREADS = $(TOP_THREADS)
 
 # Each recipe sets the revision and the results folder from the target's path.
 top_env = REVISION=$(notdir $(@D)) TOP_RESULTS=$(@D) THREADS=$(THREADS) \
@@ -67,7 +72,10 @@ $(TOP_DIR)/%/7_route.odb: $(TOP_DIR)/%/6_groute.odb
 $(TOP_DIR)/%/8_eco.odb: $(TOP_DIR)/%/7_route.odb $(PNR_HOOKS)/routed_repair.tcl
 	$(top_env) $(PNR_RUN) -log $(@D)/8_eco.log flow/top/eco.tcl
 
-$(TOP_DIR)/%/final.odb: $(TOP_DIR)/%/8_eco.odb
+$(TOP_DIR)/%/9_shift.odb: $(TOP_DIR)/%/8_eco.odb $(PNR_HOOKS)/shift_repair.tcl constraints/hda_top.shift.sdc
+	$(top_env) $(PNR_RUN) -log $(@D)/9_shift.log flow/top/shift.tcl
+
+$(TOP_DIR)/%/final.odb: $(TOP_DIR)/%/9_shift.odb
 	$(top_env) $(PNR_RUN) -log $(@D)/final.log flow/top/final.tcl
 
 # The layer file lists the LEFs relative to the DEF's folder, so it is
