@@ -82,7 +82,9 @@ The findings and their dispositions are listed in the table below.
      - A 50 ps phase tolerance at the pins, modelled as a source latency
        range on ``axil_clk``.
      - Sign-off hold at FF and SS on every path between the two clocks, and
-       flat timing across the hierarchy.
+       flat timing across the hierarchy. Sign-off's timer counts the range in
+       full on paths timed against a reference pin, and the routed repair
+       times the outputs the same way (runs/r12_ports_and_shift.rst).
    * - DR-7
      - SRAM power alone reads 1.6% of drop at the top with one feed point per
        bump, and 2.4% with the flip-flops' clock power.

@@ -334,6 +334,13 @@ the drops of the two levels add. At this bump plan 2% holds to about
 66 mW. The budget at the SS workload is therefore 300 mW for both revisions,
 at most 66 mW per slice and 36 mW at the top. The SRAMs' stated power is
 31 mW per slice and 10 mW at the top. Clock gating on idle lanes and queues
-holds the flip-flops' clock power. A slice's workload power is checked
+holds the flip-flops' clock power.
+
+The budgets count each SRAM at its stated power. The sign-off power figure
+adds the stated power to the SRAM model's own Liberty power, whose clock pins
+take 1.345 pJ an edge (about 4.2 mW a clock pin at 1.5625 GHz), so it counts
+a register file that is clocked every cycle at about 8.6 mW. The budget check
+(``make power-budget``) therefore replaces the SRAM rows of each run's
+instance table by the stated figures. A slice's workload power is checked
 against its share before its layout is frozen, because B0 reuses that layout
 and the bump plan cannot change.
