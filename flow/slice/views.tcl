@@ -45,45 +45,164 @@ write_timing_model -library_name hda_slice_$corner -cell_name hda_slice $views/h
 # Abstract
 # ----------------------------------------------------------------------------
 # The abstract is written once, with the slow view. Every layer but M6 is
-# closed over the slice, M5 up to its pins. M6 keeps the shapes of the slice's own straps
-# and wires, so that the top can route east to west over the slices on the
-# free M6 tracks, because the band alone has too few tracks for the buses
-# that cross it. SYMMETRY lets the top place mirrored copies.
+# closed over the slice, M5 up to its pins. M6 keeps the shapes of the slice's
+# own straps and wires, so that the top can route east to west over the
+# slices on the free M6 tracks, because the band alone has too few tracks for
+# the buses that cross it. SYMMETRY lets the top place mirrored copies.
+#
+# The pins stand on M5 at the north edge, 84 nm deep, and the M5 cover stops
+# 0.15 um short of that edge to leave them open. In that strip the slice's own
+# M5 wires and its V5 cuts are written as they are, so that the top's router
+# keeps its spacing to them (M5 vertical spacing and V5 spacing); a wire that
+# overlaps a pin is left out, so the pin tracks stay open.
+proc view_rect_overlaps {a b} {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}
+}
+
+proc view_via_cuts {cut_layer y_from} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set cuts  {}
+    set itr   [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {$wire ne "NULL" && $wire ne ""} {
+            $itr begin $wire
+            while {[$itr next $shape]} {
+                if {![$shape isVia]} {
+                    continue
+                }
+                set via [$shape getTechVia]
+                if {$via eq "NULL" || $via eq ""} {
+                    set via [$shape getVia]
+                }
+                set cx [expr {([$shape xMin] + [$shape xMax]) / 2}]
+                set cy [expr {([$shape yMin] + [$shape yMax]) / 2}]
+                foreach box [$via getBoxes] {
+                    set layer [$box getTechLayer]
+                    if {$layer eq "NULL" || [$layer getName] ne $cut_layer} {
+                        continue
+                    }
+                    # The shape's box is centred on the via's origin for the
+                    # symmetric vias that the router uses.
+                    if {$cy + [$box yMax] > $y_from} {
+                        lappend cuts [list \
+                            [expr {double($cx + [$box xMin]) / $dbu}] [expr {double($cy + [$box yMin]) / $dbu}] \
+                            [expr {double($cx + [$box xMax]) / $dbu}] [expr {double($cy + [$box yMax]) / $dbu}]]
+                    }
+                }
+            }
+        }
+        foreach swire [$net getSWires] {
+            foreach sbox [$swire getWires] {
+                if {![$sbox isVia]} {
+                    continue
+                }
+                set via [$sbox getTechVia]
+                if {$via eq "NULL" || $via eq ""} {
+                    set via [$sbox getBlockVia]
+                }
+                lassign [$sbox getViaXY] cx cy
+                foreach box [$via getBoxes] {
+                    set layer [$box getTechLayer]
+                    if {$layer eq "NULL" || [$layer getName] ne $cut_layer} {
+                        continue
+                    }
+                    if {$cy + [$box yMax] > $y_from} {
+                        lappend cuts [list \
+                            [expr {double($cx + [$box xMin]) / $dbu}] [expr {double($cy + [$box yMin]) / $dbu}] \
+                            [expr {double($cx + [$box xMax]) / $dbu}] [expr {double($cy + [$box yMax]) / $dbu}]]
+                    }
+                }
+            }
+        }
+    }
+    return $cuts
+}
+
 if {$corner eq $::env(VIEW_ABSTRACT_CORNER)} {
     set block [ord::get_db_block]
     set die   [$block getDieArea]
     set dbu   [$block getDbUnitsPerMicron]
+    set die_top [expr {double([$die yMax]) / $dbu}]
+    set strip   [expr {$die_top - 0.15}]
     set outline [format "%.3f %.3f %.3f %.3f" \
         [expr {double([$die xMin]) / $dbu}] [expr {double([$die yMin]) / $dbu}] \
         [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
-
-    # The pins stand on M5 at the north edge, 84 nm deep, so the M5 cover
-    # stops 0.15 um short of that edge to leave them open.
     set below_pins [format "%.3f %.3f %.3f %.3f" \
         [expr {double([$die xMin]) / $dbu}] [expr {double([$die yMin]) / $dbu}] \
-        [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu - 0.15}]]
+        [expr {double([$die xMax]) / $dbu}] $strip]
+
+    # V5 cuts within 0.1 um of the strip, the deck's V5 spacing being 33 nm
+    set v5_cuts [view_via_cuts V5 [expr {round(($strip - 0.1) * $dbu)}]]
 
     write_abstract_lef -bloat_factor 1 $views/hda_slice.raw.lef
     set source [open $views/hda_slice.raw.lef]
+    set lines  [split [read $source] "\n"]
+    close $source
+
+    # The pins' M5 shapes
+    set pin_rects {}
+    set in_port 0
+    set port_layer ""
+    foreach line $lines {
+        set words [string trim $line]
+        if {$words eq "PORT"} {
+            set in_port 1
+        } elseif {$in_port && $words eq "END"} {
+            set in_port 0
+        } elseif {$in_port && [regexp {^LAYER (\S+) ;} $words -> port_layer]} {
+        } elseif {$in_port && $port_layer eq "M5" && [regexp {^RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $words -> x0 y0 x1 y1]} {
+            lappend pin_rects [list $x0 $y0 $x1 $y1]
+        }
+    }
+
     set target [open $views/hda_slice.lef w]
     set in_obs 0
-    set keep   0
-    foreach line [split [read $source] "\n"] {
+    set layer  ""
+    set strip_wires 0
+    foreach line $lines {
         set words [string trim $line]
         if {$words eq "OBS"} {
             set in_obs 1
         } elseif {$in_obs && $words eq "END"} {
             set in_obs 0
+            if {[llength $v5_cuts] > 0} {
+                puts $target "      LAYER V5 ;"
+                foreach cut $v5_cuts {
+                    puts $target [format "        RECT %.3f %.3f %.3f %.3f ;" {*}$cut]
+                }
+            }
         } elseif {$in_obs && [regexp {^LAYER (\S+) ;} $words -> layer]} {
-            set keep [expr {$layer eq "M6"}]
             puts $target $line
             if {$layer eq "M5"} {
                 puts $target "      RECT $below_pins ;"
-            } elseif {!$keep} {
+            } elseif {$layer ne "M6"} {
                 puts $target "      RECT $outline ;"
             }
             continue
-        } elseif {$in_obs && !$keep} {
+        } elseif {$in_obs && $layer eq "M6"} {
+        } elseif {$in_obs && $layer eq "M5"} {
+            # Only the slice's own M5 wires that reach into the strip
+            if {![regexp {^RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $words -> x0 y0 x1 y1] || $y1 <= $strip} {
+                continue
+            }
+            set rect [list $x0 $y0 $x1 $y1]
+            set on_pin 0
+            foreach pin $pin_rects {
+                if {[view_rect_overlaps $rect $pin]} {
+                    set on_pin 1
+                    break
+                }
+            }
+            if {$on_pin} {
+                continue
+            }
+            incr strip_wires
+        } elseif {$in_obs} {
             continue
         }
         puts $target $line
@@ -91,7 +210,7 @@ if {$corner eq $::env(VIEW_ABSTRACT_CORNER)} {
             puts $target "  SYMMETRY X Y ;"
         }
     }
-    close $source
     close $target
     file delete $views/hda_slice.raw.lef
+    puts "Abstract: [llength $pin_rects] M5 pin shapes, $strip_wires M5 wires and [llength $v5_cuts] V5 cuts kept in the pin strip"
 }
