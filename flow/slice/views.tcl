@@ -53,12 +53,14 @@ write_timing_model -library_name hda_slice_$corner -cell_name hda_slice $views/h
 # The pins stand on M5 at the north edge, 84 nm deep, and the M5 cover stops
 # 0.15 um short of that edge to leave them open. In that strip the slice's own
 # M5 wires and its V5 cuts are written as they are, so that the top's router
-# keeps its spacing to them (M5 vertical spacing and V5 spacing); a wire that
-# overlaps a pin is left out, so the pin tracks stay open.
-proc view_rect_overlaps {a b} {
+# keeps its spacing to them (M5 vertical spacing and V5 spacing). Wires on a
+# pin's track belong to the pin's own net and are left out, because the top's
+# wire ends on the pin, and an obstruction under that end reads as an
+# end-of-line keep-out fault in the routing check.
+proc view_same_track {a b} {
     lassign $a ax0 ay0 ax1 ay1
     lassign $b bx0 by0 bx1 by1
-    expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}
+    expr {$ax0 < $bx1 && $bx0 < $ax1}
 }
 
 proc view_via_cuts {cut_layer y_from} {
@@ -191,14 +193,14 @@ if {$corner eq $::env(VIEW_ABSTRACT_CORNER)} {
                 continue
             }
             set rect [list $x0 $y0 $x1 $y1]
-            set on_pin 0
+            set on_pin_track 0
             foreach pin $pin_rects {
-                if {[view_rect_overlaps $rect $pin]} {
-                    set on_pin 1
+                if {[view_same_track $rect $pin]} {
+                    set on_pin_track 1
                     break
                 }
             }
-            if {$on_pin} {
+            if {$on_pin_track} {
                 continue
             }
             incr strip_wires
