@@ -56,13 +56,10 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $v8_cut_pitch
 # Slices
 # ----------------------------------------------------------------------------
 # The slices bring their supply on M6 and take it from the M7 straps above.
-# The core straps stop 1 um short of every slice edge. At the north and south
-# pin edges an M5 strap that ends on a slice pin leaves the router no way into
-# it; at the east and west edges a core M6 strap that runs onto a slice's M6
-# supply pin gets a V6 array of its own beside the macro grid's, and the two
-# break the cut spacing where the M7 straps cross. The rows end 2.16 um from
-# the slices, so no rail is cut.
-define_pdn_grid -name slices -macro -cells $slice_cell -grid_over_boundary -halo 1.0
+# The core straps stop 1 um short of the slices' pin edges, because an M5
+# strap that ends on a slice pin leaves the router no way into it. The rows
+# end 2.16 um from the slices, so no rail is cut.
+define_pdn_grid -name slices -macro -cells $slice_cell -grid_over_boundary -halo {0 1.0 0 1.0}
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch $v6_cut_pitch
 
 # ----------------------------------------------------------------------------
