@@ -138,8 +138,6 @@ if {$corner eq $::env(VIEW_ABSTRACT_CORNER)} {
         [expr {double([$die xMin]) / $dbu}] [expr {double([$die yMin]) / $dbu}] \
         [expr {double([$die xMax]) / $dbu}] $strip]
 
-    # V5 cuts within 0.1 um of the strip, the deck's V5 spacing being 33 nm
-    set v5_cuts [view_via_cuts V5 [expr {round(($strip - 0.1) * $dbu)}]]
 
     write_abstract_lef -bloat_factor 1 $views/hda_slice.raw.lef
     set source [open $views/hda_slice.raw.lef]
@@ -159,6 +157,23 @@ if {$corner eq $::env(VIEW_ABSTRACT_CORNER)} {
         } elseif {$in_port && [regexp {^LAYER (\S+) ;} $words -> port_layer]} {
         } elseif {$in_port && $port_layer eq "M5" && [regexp {^RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $words -> x0 y0 x1 y1]} {
             lappend pin_rects [list $x0 $y0 $x1 $y1]
+        }
+    }
+
+    # V5 cuts within 0.1 um of the strip, the deck's V5 spacing being 33 nm.
+    # A cut on a pin's track is the pin net's own and is left out, since the
+    # top's router may drop its cut on the same spot.
+    set v5_cuts {}
+    foreach cut [view_via_cuts V5 [expr {round(($strip - 0.1) * $dbu)}]] {
+        set on_pin_track 0
+        foreach pin $pin_rects {
+            if {[view_same_track $cut $pin]} {
+                set on_pin_track 1
+                break
+            }
+        }
+        if {!$on_pin_track} {
+            lappend v5_cuts $cut
         }
     }
 
