@@ -1,6 +1,6 @@
-==========================================================
-R30 and R31 Output budgets, shift hold and the SRAM power
-==========================================================
+=================================================
+R30 Output budgets, shift hold and the SRAM power
+=================================================
 
 R29 left both tops with AXI4-Lite output hold misses at FF and shift-mode
 hold misses at ``scan_in[1]``, on top of the setup miss at ``rq_tready``.
@@ -12,8 +12,8 @@ Runs
 ====
 
 The table below lists each run, what changed before it and what it found.
-R30 runs were made on the tops alone, with sign-off's slack and electrical
-checks; R31 is the whole sign-off pass.
+R30b to R30e were made on the tops alone, with sign-off's slack and
+electrical checks.
 
 =====  ================================================  ============================================================
 Run    Change before the run                             Finding

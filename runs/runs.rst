@@ -59,6 +59,21 @@ R29    5b7afa4     B0 top        extracted              -68.2     -6,845     +2.
 R29    5b7afa4     slice         sign-off (whole)       +14.8     0          +8.6    0         0      n/a
 R29    5b7afa4     A0 top        sign-off (whole)       -83.6     -5,681     -31.3   n/a       940    n/a
 R29    5b7afa4     B0 top        sign-off (partial)     -72.3     -5,629     -39.7   n/a       938    n/a
+R30a   47a342f     A0 top        sign-off (whole)       -83.6     -5,681     -31.3   n/a       940    n/a
+R30e   working     A0 top        sign-off (partial)     -84.0     n/a        -3.8    n/a       n/a    n/a
+R30e   working     B0 top        sign-off (partial)     -68.0     n/a        pass    n/a       n/a    n/a
+R31a   working     A0 top        sign-off (whole)       -66.6     -4,230     -9.8    n/a       986    n/a
+R31a   working     B0 top        sign-off (partial)     -42.1     n/a        -11.3   n/a       n/a    n/a
+R31b   working     A0 top        sign-off (partial)     -52.3     -1,557     -52.1   n/a       n/a    n/a
+R31b   working     B0 top        sign-off (partial)     -67.7     -2,961     +1.8    n/a       n/a    n/a
+R31c   696db3d     A0 top        extracted              -49.6     -2,146     -53.1   n/a       16     n/a
+R31c   696db3d     B0 top        extracted              -55.3     -4,089     +4.0    n/a       16     n/a
+R31c   d1832cd     slice         sign-off (whole)       +14.8     0          +8.6    0         0      n/a
+R31c   696db3d     A0 top        sign-off (whole)       -42.1     -1,417     -48.3   n/a       934    n/a
+R31c   696db3d     B0 top        sign-off (whole)       -55.8     -3,039     +1.9    n/a       886    n/a
+R31d   696db3d     A0 top        sign-off (whole)       -42.1     -1,417     -48.3   n/a       934    n/a
+R32    working     A0 top        sign-off (partial)     -26.5     n/a        -41.4   n/a       n/a    n/a
+R32    working     B0 top        sign-off (partial)     -51.3     n/a        met     n/a       n/a    n/a
 =====  ==========  ============  =====================  ========  =========  ======  ========  =====  ===========
 
 Runs marked "working" ran on RTL that was being changed between commits.
@@ -79,3 +94,5 @@ Records
 - r09_signoff.rst: whole sign-off runs, flat timing and the own checks
 - r10_closure.rst: slice grid and clock, the top band, routed repair at the top
 - r11_top_repair.rst: top repair prices, routed repair, slice clock buffers on straps, the top's GDS merge and bump feed points
+- r12_ports_and_shift.rst: output budgets as sign-off times them, the shift-mode hold stage and the SRAMs' stated power
+- r13_pin_strip_and_signoff.rst: the abstract's pin strip, the grid halo, the M4 markers in the slices' register files, the requote port window, the whole pass and a trial grid for the drop
