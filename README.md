@@ -13,37 +13,39 @@ differ only in the top floorplan.
 ![Routed A0 top level: four slices around the central band, north strip above](doc/images/hda_top_a0.png)
 
 The design is **not signed off**. Every level is routed to GDS. The slice
-passes its whole sign-off run (SIGNOFF PASS, run R29 in
-runs/r11_top_repair.rst). Both tops miss setup at SS from `rq_tready` into
-the requote output registers, AXI4-Lite output hold at FF, and their 2%
-static drop share at the hedge monitor's banks, and the misses stand in
-[signoff/pending](signoff/pending). The RTL is frozen at commit 683b6c5
-(doc/plan.rst, RTL freeze); the top outlines were enlarged after it for B0's
-band, with the RTL unchanged.
+passes its whole sign-off run (SIGNOFF PASS, run R31c in
+runs/r13_pin_strip_and_signoff.rst). Both tops miss setup at SS, A0 misses
+hold on the `rq_tready` ready path, and both miss their 2% static drop share
+at the hedge monitor's banks. These misses, and the deck's M4 width markers
+inside the slices' register files, which sign-off reads without the
+register files' pins, stand in [signoff/pending](signoff/pending). The RTL
+is frozen at commit 683b6c5 (doc/plan.rst, RTL freeze); the top outlines
+were enlarged after it for B0's band, with the RTL unchanged.
 
 ## Targets and results
 
 The table below holds the specification's targets against the latest
 measured figures. Runs are recorded in [runs/](runs/runs.rst). Every figure
-comes from the sign-off runs R29 on the layouts of commit 5b7afa4 (slice and
-A0 whole runs, B0 a run of every check but the RTL-only bench, coverage,
-mutant and RTL checks), unless another run is named.
+comes from the whole sign-off runs R31c (slice, B0) and R31d (A0), on the
+tops' layouts of commit 696db3d and the slice's layout, unchanged since
+commit 5b7afa4, unless another run is named. The tops' runs read SIGNOFF
+OPEN, with every miss listed in signoff/pending.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Fill throughput, workload | at least 2000 fills per 1000 cycles | 2000 | bench `test=workload`, R29 |
-| Fill to first requote, uncontended | at most 14 cycles | 12 | bench, R29 |
-| Fills on one underlying | accumulate in consecutive cycles (1000 per 1000 cycles) | 1000 | bench `test=same_underlying`, R29 |
-| Setup at 640 ps, SS, 5% OCV, 19 ps | no negative slack | slice +14.8 ps; A0 -83.6 ps; B0 -72.3 ps | R29 |
-| Hold with 8 ps, SS and FF | no negative slack | slice +8.6 ps; A0 -3.1 ps (registers), -31.3 ps (AXI4-Lite outputs); B0 -8.8 ps (shift), -39.7 ps (AXI4-Lite outputs) | R29 |
-| Clock port skew | 32 ps | slice 11.8 ps; A0 and B0 pass | R29 |
-| SLVT share | at most 28% of cells | slice 14.1%, A0 chip 14.1%, B0 chip 14.2% | `make slvt-share`, R29 |
-| Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.87%; A0 top 4.58%; B0 top 4.86% (at the bump feed points) | R29 |
-| Power at the SS workload | 300 mW (66 mW per slice, 36 mW top) | slice 114.9 mW; the SRAM models' Liberty gives about 100 mW a slice where 31 mW is stated | R29 |
-| Top utilization, placed | B0 at most 70% of its rows | A0 47.9%, B0 67.9% | `make floorplan-check`, R29 |
-| Router DRC, deck DRC, LVS | none | router: slice 0, tops 16 V6 cut-spacing markers each; deck DRC: slice pass, A0 3 rules, B0 2 rules (M4 width over slice 3, M5 and V5 spacing at slice pin edges); LVS: every level passes | R29 |
-| Coverage | 90% of lines and branches | 100% and 100% | R29 sign-off |
-| Mutants | sign-off bars | slice 28 of 30 (93.3%), control 18 of 20 | R29 sign-off |
+| Fill throughput, workload | at least 2000 fills per 1000 cycles | 2000 | bench `test=workload`, R31c |
+| Fill to first requote, uncontended | at most 14 cycles | 12 | bench, R31c |
+| Fills on one underlying | accumulate in consecutive cycles (1000 per 1000 cycles) | 1000 | bench `test=same_underlying`, R31c |
+| Setup at 640 ps, SS, 5% OCV, 19 ps | no negative slack | slice +14.8 ps; A0 -42.1 ps; B0 -55.8 ps | R31c |
+| Hold with 8 ps, SS and FF | no negative slack | slice +8.6 ps; A0 -48.3 ps (`rq_tready`, SS); B0 met | R31c |
+| Clock port skew | 32 ps | slice 11.8 ps (R29, on the same slice layout); A0 and B0 pass | R31c |
+| SLVT share | at most 28% of cells | slice 14.1%, A0 chip 14.2%, B0 chip 14.7% | `make slvt-share`, R31c |
+| Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.87% (R29, on the same slice layout); A0 top 4.58%; B0 top 4.91% (at the bump feed points) | R31c |
+| Power at the SS workload | 300 mW (66 mW per slice, 36 mW top) | with each SRAM at its stated power: slice 46.0 mW, A0 top 32.6 mW and block 216.7 mW, B0 top 32.8 mW and block 216.8 mW; sign-off's figure, with the SRAM models' Liberty power on top: slice 114.9 mW, A0 535.2 mW, B0 535.4 mW | `make power-budget`, R31c |
+| Top utilization, placed | B0 at most 70% of its rows | A0 48.5%, B0 68.2% | `make floorplan-check`, R31c |
+| Router DRC, deck DRC, LVS | none | router: slice 0, tops 16 V6 cut-spacing markers each; deck DRC: slice pass, A0 and B0 M4 width markers inside the slices' register files (pending, 'tool:'); LVS: every level passes | R31c |
+| Coverage | 90% of lines and branches | 100% and 100% | R31c sign-off |
+| Mutants | sign-off bars | 28 of 30 (93.3%), control 19 of 20 | R31c sign-off, A0 |
 
 Cell counts at the latest synthesis are 38,446 per slice (planned 72,000).
 The slice is at the largest window (W = 16), so its count stands as
@@ -51,25 +53,36 @@ measured.
 
 ## Open items
 
-- Top setup from `rq_tready` (65% of the period outside the block) into the
-  requote output registers, which are clocked about 90 ps before the port
-  reference at SS and 50 ps after it at FF, so that the input's setup at SS
-  and its hold at FF cannot both be met with this tree. The fix lies in a
-  clock tree whose port branches track the mean arrival at both corners.
-- AXI4-Lite output hold at FF under the 50 ps phase tolerance of
-  `axil_clk`, and one shift-mode hold miss at `scan_in[1]`.
-- The tops' static drop at the hedge monitor's banks, now read from the
-  bump feed points (A0 4.58%, B0 4.86%), against 2%.
-- Top deck DRC: 934 (A0) and 936 (B0) M4.W.3 markers in the top's own wires
-  over slice 3, and M5 and V5 spacing markers at the slices' north pin edges;
-  the router's 16 V6 cut-spacing markers a top where the M7 straps land on
-  the west slices' supply pins. Causes not traced.
-- Power: the fake SRAMs' Liberty gives about 100 mW per slice against the
-  31 mW that the specification states for them, so the block's total is
-  over the 300 mW budget as the sign-off command measures it.
+- Top timing at the requote port. `rq_tready` and the requote outputs keep
+  224 ps each inside the block, and the 5% derates of a tree about 640 ps
+  deep, which sign-off takes in full against a reference pin, use about
+  63 ps of each setup and each hold check. The ready path's setup and hold
+  windows do not overlap with this tree: A0 misses hold by 48.3 ps at SS,
+  B0 misses setup by 55.8 ps. The fix needs the ready-path registers on
+  one leaf at the reference's arrival, a clock root multiplexer with one
+  clock pin and a shallower top tree (runs/r13_pin_strip_and_signoff.rst).
+- Other top setup misses at SS, down to -42.1 ps in A0, from the clear
+  walk flag into the hedge banks' write data and from the hedge queues into
+  the report register.
+- The tops' static drop at the hedge monitor's banks, read from the bump
+  feed points (A0 4.58%, B0 4.91%), against 2%. A trial grid brought them
+  to 2.68% and 2.96% (R32), which is not yet in the flow.
+- Deck DRC: the M4 width markers at the tops all lie inside the slices'
+  register files, on the slice's own vias over their M4 rails. Sign-off
+  reads the SRAMs inside the slice's GDS without their LEF pins, so these
+  rows are pending with a 'tool:' reason, and the slice's own run, which
+  passes the deck over the same vias, stands in for them.
+- The router's 16 V6 cut-spacing markers at each top, where core M6 straps
+  run onto the east and west slices' supply pins. A grid halo on every
+  slice edge cleared them but moved the hedge report registers out of the
+  port skew window (R31a), so it was not kept.
+- Power: sign-off adds each SRAM's stated power to the fake SRAM model's
+  own Liberty power (about 69 mW per slice against the 31 mW stated), so
+  its block figure (535 mW) is over the 300 mW budget. With each SRAM at
+  its stated power (`make power-budget`) every budget is met.
 - Flat timing across the hierarchy misses (signoff/pending, flat_timing).
 - Mutant survivors with no port-visible effect: clock-gate test enables and
-  an SRAM read enable held on, and one Greeks bank enable held on
+  an SRAM read enable held on, and the epoch armed flag
   (runs/r06_mutants.rst, runs/r11_top_repair.rst).
 - CI routes every level and runs the routed repair; it takes about 100
   minutes on this machine, against an aim of 30.
