@@ -292,6 +292,20 @@ when B0's placed band was found 95.6% full (run R21, see above). The
 outlines at the freeze were 342.360 x 326.160 um for A0 and
 342.360 x 306.720 um for B0.
 
+The changes made to the RTL since the freeze are listed in the table below,
+each with the report that called for it.
+
+=================  ==========================================================
+File               Change and reason
+=================  ==========================================================
+hda_clock_mux.v    The clock root select is built from an inverter and an
+                   AO22 kit cell. Synthesis had built it as an OA222 with
+                   the function clock on two pins, so every check against
+                   a reference register took its early and late clock
+                   arrivals through different pins and tree buffers (R31,
+                   ``rq_tready`` hold path in A0, about 10 ps a check).
+=================  ==========================================================
+
 =========  ==========  ===========  ============
 Level      Width (um)  Height (um)  Area (um2)
 =========  ==========  ===========  ============
