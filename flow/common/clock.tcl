@@ -281,3 +281,299 @@ proc delay_root {root master_name count} {
     }
     return $buffer
 }
+
+# Clock arrival of a rising edge at a pin for one corner, midway between
+# early and late, as the port budgets take it
+proc clock_arrival {clock pin corner} {
+    with_output_to_variable text {report_arrival -scene $corner -digits 6 $pin}
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+        error "no rising $clock arrival at [get_full_name $pin] in corner $corner"
+    }
+    return [expr {($early + $late) / 2.0}]
+}
+
+proc mean_arrival {clock pins corner} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [clock_arrival $clock $pin $corner]}]
+    }
+    return [expr {$total / [llength $pins]}]
+}
+
+# Clock pins of the registers that an input port reaches through logic
+proc port_registers {port} {
+    set block [ord::get_db_block]
+    set found {}
+    foreach pin [get_fanout -from [get_ports $port] -endpoints_only] {
+        set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+        if {$inst eq "NULL" || ![string match *DFF* [[$inst getMaster] getName]] &&
+            ![string match SDF* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin ne "NULL" && $clock_pin ni $found} {
+            lappend found $clock_pin
+        }
+    }
+    return $found
+}
+
+# Nets of the buffer tree below a net, not through clock gates
+proc tree_nets {root} {
+    set nets  {}
+    set queue [list $root]
+    while {[llength $queue]} {
+        set net   [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        lappend nets $net
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend queue [$output getNet]
+                }
+            }
+        }
+    }
+    return $nets
+}
+
+# Groups of at most size pins, split in halves across the longer extent
+proc pin_groups {pins size} {
+    if {[llength $pins] <= $size} {
+        return [list $pins]
+    }
+    set xs {}
+    set ys {}
+    foreach pin $pins {
+        lassign [$pin getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set x_span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set y_span [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set keyed {}
+    foreach pin $pins x $xs y $ys {
+        lappend keyed [list [expr {$x_span >= $y_span ? $x : $y}] $pin]
+    }
+    set sorted [lmap entry [lsort -real -index 0 $keyed] {lindex $entry 1}]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [pin_groups [lrange $sorted 0 [expr {$half - 1}]] $size] \
+                   [pin_groups [lrange $sorted $half end] $size]]
+}
+
+# Buffers left without loads, and their nets, are taken out up the tree.
+proc remove_idle_buffers {nets} {
+    set block [ord::get_db_block]
+    set queue $nets
+    while {[llength $queue]} {
+        set net   [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        set loads 0
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+            } elseif {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$loads > 0 || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            continue
+        }
+        set input [[$driver findITerm A] getNet]
+        puts "Removed idle tree buffer [$driver getName]"
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        lappend queue $input
+    }
+}
+
+# The given register clock pins are moved, in groups of at most size, to
+# leaf buffers of their own. Each leaf buffer is driven from the tree net
+# below root, within reach um of its group, that brings the group's mean
+# arrival closest to the mean arrival of the clock's registers at every
+# corner. Returns the leaf buffers.
+proc align_registers {clock root pins master_name size reach corners} {
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    set reach  [ord::microns_to_dbu $reach]
+
+    foreach corner $corners {
+        set target($corner) [mean_clock_arrival $clock $corner]
+    }
+    set candidates [tree_nets $root]
+
+    set buffers {}
+    set emptied {}
+    foreach group [pin_groups $pins $size] {
+        set index  [llength $buffers]
+        set buffer [odb::dbInst_create $block $master ${clock}_aligned_buffer_$index]
+        set net    [odb::dbNet_create $block ${clock}_aligned_$index]
+        $net setSigType CLOCK
+        [$buffer findITerm Y] connect $net
+
+        set sum_x 0
+        set sum_y 0
+        foreach pin $group {
+            lassign [$pin getAvgXY] found x y
+            incr sum_x [expr {int($x)}]
+            incr sum_y [expr {int($y)}]
+            set old [$pin getNet]
+            if {$old ni $emptied} {
+                lappend emptied $old
+            }
+            $pin disconnect
+            $pin connect $net
+        }
+        set x [expr {$sum_x / [llength $group]}]
+        set y [expr {$sum_y / [llength $group]}]
+        $buffer setLocation [expr {$x - [$master getWidth] / 2}] $y
+        $buffer setPlacementStatus PLACED
+
+        set sta_pins [lmap pin $group {get_pins [[$pin getInst] getName]/CLK}]
+        set best ""
+        set best_gap 1e9
+        foreach candidate $candidates {
+            if {$candidate in $emptied || [$candidate getName] eq [$net getName]} {
+                continue
+            }
+            set driver ""
+            foreach iterm [$candidate getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver $iterm
+                }
+            }
+            if {$driver eq ""} {
+                continue
+            }
+            lassign [$driver getAvgXY] found dx dy
+            if {abs($dx - $x) + abs($dy - $y) > $reach} {
+                continue
+            }
+            [$buffer findITerm A] connect $candidate
+            estimate_parasitics -placement
+            set gap 0.0
+            foreach corner $corners {
+                set offset [expr {[mean_arrival $clock $sta_pins $corner] - $target($corner)}]
+                set gap [expr {max($gap, abs($offset))}]
+            }
+            [$buffer findITerm A] disconnect
+            if {$gap < $best_gap} {
+                set best_gap $gap
+                set best $candidate
+            }
+        }
+        if {$best eq ""} {
+            error "no tree net within reach of the group of [$buffer getName]"
+        }
+        [$buffer findITerm A] connect $best
+        puts [format "%s: %d registers from %s, %.1f ps from the mean arrival" \
+                [$buffer getName] [llength $group] [$best getName] $best_gap]
+        lappend buffers $buffer
+    }
+    remove_idle_buffers $emptied
+    estimate_parasitics -placement
+    return $buffers
+}
+
+# Leaf buffers made by align_registers, measured again by the parasitics in
+# hand. Each group that lies more than tolerance ps off the mean arrival is
+# driven from the tree net whose arrival brings it closest, and the changed
+# nets are routed again. Returns the number of buffers moved.
+proc realign_registers {clock root corners reach tolerance} {
+    set block [ord::get_db_block]
+    set reach [ord::microns_to_dbu $reach]
+    foreach corner $corners {
+        set target($corner) [mean_clock_arrival $clock $corner]
+    }
+    set candidates [tree_nets $root]
+
+    set moves {}
+    foreach buffer [$block getInsts] {
+        if {![string match ${clock}_aligned_buffer_* [$buffer getName]]} {
+            continue
+        }
+        set input  [$buffer findITerm A]
+        set output [[$buffer findITerm Y] getNet]
+        set pins {}
+        foreach iterm [$output getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            }
+        }
+        set input_pin [get_pins [$buffer getName]/A]
+        set worst 0.0
+        set offsets {}
+        foreach corner $corners {
+            set group [mean_arrival $clock $pins $corner]
+            set delay($corner) [expr {$group - [clock_arrival $clock $input_pin $corner]}]
+            set offset [expr {$group - $target($corner)}]
+            lappend offsets [format "%s %+.1f ps" $corner $offset]
+            set worst [expr {max($worst, abs($offset))}]
+        }
+        puts "[$buffer getName]: [join $offsets {, }] from the mean arrival"
+        if {$worst <= $tolerance} {
+            continue
+        }
+
+        lassign [$input getAvgXY] found x y
+        set best ""
+        set best_gap $worst
+        foreach candidate $candidates {
+            if {$candidate eq $output} {
+                continue
+            }
+            set driver ""
+            foreach iterm [$candidate getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver $iterm
+                }
+            }
+            if {$driver eq ""} {
+                continue
+            }
+            lassign [$driver getAvgXY] found dx dy
+            if {abs($dx - $x) + abs($dy - $y) > $reach} {
+                continue
+            }
+            set driver_pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+            set gap 0.0
+            foreach corner $corners {
+                set arrival [expr {[clock_arrival $clock $driver_pin $corner] + $delay($corner)}]
+                set gap [expr {max($gap, abs($arrival - $target($corner)))}]
+            }
+            if {$gap < $best_gap} {
+                set best_gap $gap
+                set best $candidate
+            }
+        }
+        if {$best ne "" && $best ne [$input getNet]} {
+            puts [format "%s: from %s, %.1f ps off by this estimate" \
+                    [$buffer getName] [$best getName] $best_gap]
+            lappend moves [list $input $best]
+        }
+    }
+    if {![llength $moves]} {
+        return 0
+    }
+
+    global_route -start_incremental
+    foreach move $moves {
+        lassign $move input best
+        set old [$input getNet]
+        $input disconnect
+        $input connect $best
+        foreach net [list $old $best] {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
+    global_route -end_incremental
+    detailed_route -verbose 0
+    return [llength $moves]
+}

@@ -17,12 +17,19 @@ set_routing_layers -signal $min_layer-$max_layer -clock M4-$max_layer
 # their own trees, which the tree builder balances against the top's flops.
 set sram_pins [sram_clock_pins $block [list $slice_cell]]
 
+# The tree builder would copy the root selects to split their sinks, and the
+# AXI4-Lite delay chain below would then serve one copy alone. They are held
+# while the tree is built.
+set_dont_touch [get_cells {u_core_clock.u_mux u_axil_clock.u_mux}]
+
 set_wire_rc -clock -layer M5
 clock_tree_synthesis \
   -buf_list      {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
   -root_buf      BUFx24_ASAP7_75t_L \
   -max_skew      20 \
   -max_sink_slew 45
+
+unset_dont_touch [get_cells {u_core_clock.u_mux u_axil_clock.u_mux}]
 
 hang_sram_clocks $sram_pins BUFx12_ASAP7_75t_L
 
@@ -52,6 +59,21 @@ for {set round 0} {$round < 2} {incr round} {
   set axil_root [delay_root $axil_root $chain_cell $stages]
   estimate_parasitics -placement
 }
+
+# ----------------------------------------------------------------------------
+# Requote ready path
+# ----------------------------------------------------------------------------
+# rq_tready keeps 224 ps inside the block, counted from the register nearest
+# the mean arrival and with no common-path credit, so the derates of the
+# whole tree come off its setup and its hold check alike. Its registers are
+# moved to leaves of their own at the mean arrival of every corner, which
+# leaves the two checks the most room.
+foreach iterm [[root_cell clk] getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set core_root [$iterm getNet]
+  }
+}
+align_registers clk $core_root [port_registers rq_tready] BUFx12_ASAP7_75t_L 24 60 {slow fast}
 global_connect
 
 # ----------------------------------------------------------------------------
