@@ -138,7 +138,9 @@ scan-shift-bad-unparsed-report:
 FOUR_STATE_DIR       = $(CHECKS_SIM_DIR)/four_state
 FOUR_STATE_RTL       = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 FOUR_STATE_SLICE_RTL = $(filter rtl/lib/% rtl/slice/%,$(FOUR_STATE_RTL))
-FOUR_STATE_CELLS     = -v $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+FOUR_STATE_CELLS     = $(addprefix -v ,$(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+                         $(CELL_MODEL_DIR)/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+                         $(CELL_MODEL_DIR)/asap7sc7p5t_AO_RVT_TT_201020.v)
 
 # $(1) run name, $(2) bench top, $(3) design files, $(4) cell models.
 # Writes $(FOUR_STATE_DIR)/$(1).log and leaves the simulator's status in status.
