@@ -29,20 +29,38 @@ define_pdn_grid -name core -voltage_domains CORE -starts_with POWER -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.94  -offset 2.0
+
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 12.0  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width $m7_width \
   -spacing [expr {$m7_pitch / 2.0 - $m7_width}] -pitch $m7_pitch -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width $m8_width \
-  -spacing [expr {$m8_pitch / 2.0 - $m8_width}] -pitch $m8_pitch -offset 2.0
 
-# M9 straps run only under the bump columns, several under each pad. Column
-# k of the lattice carries VDD when k is even, so each strap position of the
+# Each bump row lies a quarter pitch from an M8 strap of either rail, so that
+# both rails reach M8 within 1.56 um of their feed points.
+set first_row [lindex [bump_lattice $die_h] 0]
+set m8_offset [expr {fmod($first_row - $m8_pitch / 4.0, $m8_pitch)}]
+add_pdn_stripe -grid core -layer M8 -width $m8_width \
+  -spacing [expr {$m8_pitch / 2.0 - $m8_width}] -pitch $m8_pitch -offset $m8_offset
+
+# M9 straps run under the bump columns, several under each pad. Column k of
+# the lattice carries VDD when k is even, so each strap position of the
 # first column repeats for both rails at the bump pitch.
 set first_column [lindex [bump_lattice $die_w] 0]
 foreach offset [strap_offsets] {
   add_pdn_stripe -grid core -layer M9 -width $m9_width \
     -spacing [expr {$bump_pitch / 2.0 - $m9_width}] -pitch $bump_pitch \
     -offset [expr {$first_column + $offset}] -starts_with POWER
+}
+
+# One strap of the other rail runs beside each side of every pad. The grid
+# generator drops an M9 strap within about 2 um of another, which sets how
+# far beside the pad it stands.
+set half_pitch [expr {$bump_pitch / 2.0}]
+foreach {net_name column} [list VSS $first_column VDD [expr {$first_column + $half_pitch}]] {
+  foreach side {-1 1} {
+    set x [expr {fmod($column + $side * $m9_side_offset + $bump_pitch, $bump_pitch)}]
+    add_pdn_stripe -grid core -layer M9 -nets $net_name -width $m9_width \
+      -pitch $bump_pitch -offset $x
+  }
 }
 
 add_pdn_connect -grid core -layers {M1 M2}
@@ -66,20 +84,42 @@ add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch $v6_cut_pitch
 # Memories
 # ----------------------------------------------------------------------------
 # Their supply pins are M4 rails. Each memory carries its own straps up to
-# M7, centred on its pins and clear of the pin edge, and lands them on the
-# M8 straps that cross it, because the core M6 and M7 pitches leave a bank
-# with one M6 strap a rail and no M7 strap at all.
-set dbu_per_um [$block getDbUnitsPerMicron]
-foreach {cell m5_pairs m7_pairs} [list $param_cell 7 5 $bank_cell 3 2] {
-  set centre [expr {[[[ord::get_db] findMaster $cell] getWidth] / 2.0 / $dbu_per_um}]
-  set m5_offset [expr {$centre - ($m5_pairs - 1) / 2.0 * 1.92 - (0.312 + 0.072) / 2.0}]
-  set m7_offset [expr {$centre - ($m7_pairs - 1) / 2.0 * 3.0 - (0.544 + 0.4) / 2.0}]
-  define_pdn_grid -name $cell -macro -cells $cell -grid_over_boundary -halo 0
-  add_pdn_stripe -grid $cell -layer M5 -width 0.312 -spacing 0.072 -pitch 1.92 \
-    -offset $m5_offset -number_of_straps $m5_pairs
-  add_pdn_stripe -grid $cell -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.5
-  add_pdn_stripe -grid $cell -layer M7 -width 0.544 -spacing 0.4 -pitch 3.0 \
-    -offset $m7_offset -number_of_straps $m7_pairs
+# M7, centred on its pins, and lands them on the M8 straps that cross it,
+# because the core M6 and M7 pitches leave a memory with one M6 strap a rail
+# and no M7 strap at all. Core straps stay 1 um clear of the memories.
+proc master_centre {cell} {
+  return [expr {[um [[[ord::get_db] findMaster $cell] getWidth]] / 2.0}]
+}
+
+# Parameter tables
+set centre [master_centre $param_cell]
+define_pdn_grid -name $param_cell -macro -cells $param_cell -grid_over_boundary -halo $memory_halo
+add_pdn_stripe -grid $param_cell -layer M5 -width 0.312 -spacing 0.072 -pitch 1.92 \
+  -offset [expr {$centre - 3 * 1.92 - (0.312 + 0.072) / 2.0}] -number_of_straps 7
+add_pdn_stripe -grid $param_cell -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.5
+add_pdn_stripe -grid $param_cell -layer M7 -width 0.544 -spacing 0.4 -pitch 3.0 \
+  -offset [expr {$centre - 2 * 3.0 - (0.544 + 0.4) / 2.0}] -number_of_straps 5
+
+# Banks
+# The M5 straps alternate between the rails with VSS on the pins' centre
+# line. The grid generator keeps 0.408 um straps of both rails only at a
+# pitch of 1.152 um or more.
+set centre   [master_centre $bank_cell]
+set m5_step  [expr {$bank_m5_pitch / 2.0}]
+set m5_first [expr {$centre - ($bank_m5_straps - 1) / 2 * $m5_step}]
+define_pdn_grid -name $bank_cell -macro -cells $bank_cell -grid_over_boundary -halo $memory_halo \
+  -starts_with GROUND
+add_pdn_stripe -grid $bank_cell -layer M5 -width $bank_m5_width \
+  -spacing [expr {$m5_step - $bank_m5_width}] -pitch $bank_m5_pitch \
+  -offset $m5_first -number_of_straps [expr {$bank_m5_straps / 2}]
+add_pdn_stripe -grid $bank_cell -layer M5 -nets VSS -width $bank_m5_width -pitch $bank_m5_pitch \
+  -offset [expr {$m5_first + ($bank_m5_straps - 1) * $m5_step}] -number_of_straps 1
+add_pdn_stripe -grid $bank_cell -layer M6 -width $bank_m6_width -spacing 0.096 -pitch 2.7 -offset 0.5
+add_pdn_stripe -grid $bank_cell -layer M7 -width 0.544 -spacing 0.4 -pitch $bank_m7_pitch \
+  -offset [expr {$centre - ($bank_m7_pairs - 1) / 2.0 * $bank_m7_pitch - (0.544 + 0.4) / 2.0}] \
+  -number_of_straps $bank_m7_pairs
+
+foreach cell [list $param_cell $bank_cell] {
   add_pdn_connect -grid $cell -layers {M4 M5}
   add_pdn_connect -grid $cell -layers {M5 M6}
   add_pdn_connect -grid $cell -layers {M6 M7} -cut_pitch $v6_cut_pitch

@@ -73,14 +73,22 @@ set row_min_width   14.0
 set bump_pitch       50.0
 set bump_size        16.0
 set m9_straps        4
-set m9_width         1.6
+set m9_width         1.96
 set m9_step          4.0
-set m8_width         1.6
+set m9_side_offset   10.0
+set m8_width         1.96
 set m8_pitch         6.25
 set m7_width         0.544
 set m7_pitch         10.8
 set v6_cut_pitch     0.078
 set v8_cut_pitch     0.114
+set memory_halo      1.0
+set bank_m5_width    0.408
+set bank_m5_pitch    1.152
+set bank_m5_straps   9
+set bank_m6_width    0.416
+set bank_m7_pairs    3
+set bank_m7_pitch    2.0
 set m8_resistance    8.4e-3
 set m9_resistance    8.9e-3
 
