@@ -4,6 +4,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] bumps.tcl]
 
 proc snap {value step} { return [expr {round($value / $step) * $step}] }
 proc snap_down {value step} { return [expr {floor($value / $step + 1e-6) * $step}] }
@@ -126,19 +127,49 @@ foreach inst $params orient $param_orients {
 # ----------------------------------------------------------------------------
 # Last-reported banks
 # ----------------------------------------------------------------------------
-# Two banks on each side of the centre line, pins turned to the monitor lanes
-# between them. The lanes write a bank in the cycle that they decide, so the
-# banks stay with them in the band in both revisions.
-set bank_y [snap [expr {$band_lo + ($band_h - $bank_h) / 2.0}] 0.048]
-set half_gap [expr {$monitor_gap / 2.0}]
-set bank_x [list \
-  [expr {$center_x - $half_gap - 2 * $bank_w - $bank_pin_gap}] \
-  [expr {$center_x - $half_gap - $bank_w}] \
-  [expr {$center_x + $half_gap}] \
-  [expr {$center_x + $half_gap + $bank_w + $bank_pin_gap}]]
-foreach inst $banks x $bank_x orient $bank_orients {
-  place_macro -macro_name [$inst getName] -location [list [snap $x $grid_x] $bank_y] \
-    -orientation $orient -exact
+# Two banks on each side of the centre line, pins turned toward it. The lanes
+# write a bank in the cycle that they decide, so the banks stay with them in
+# the band in both revisions.
+#
+# Sign-off counts each bank at about 16 mA a rail, which M8 and M9 cannot
+# carry far. A bank therefore stands midway between a VDD and a VSS bump
+# column, at the two such midpoints on each side of the centre line, so that
+# neither rail runs more than half a column step on M8. The bank's own grid
+# favours VSS, so its centre stands bank_row_offset above a VSS bump row and
+# closer to the VDD row above, where both rails read about the same drop.
+set columns [bump_lattice $die_w]
+set midpoints {}
+foreach left [lrange $columns 0 end-1] right [lrange $columns 1 end] {
+  lappend midpoints [expr {($left + $right) / 2.0}]
+}
+set west_sites {}
+set east_sites {}
+foreach site $midpoints {
+  if {$site + $bank_w / 2.0 < $center_x} {
+    lappend west_sites $site
+  } elseif {$site - $bank_w / 2.0 > $center_x} {
+    lappend east_sites $site
+  }
+}
+set bank_centres [concat [lrange $west_sites end-1 end] [lrange $east_sites 0 1]]
+
+# Rows of the lattice alternate from VDD, so a VSS row has an odd index.
+set vss_row {}
+set index 0
+foreach row [bump_lattice $die_h] {
+  if {$index % 2 == 1 && $row + $bank_row_offset > $band_lo + $bank_h / 2.0 + $row_halo} {
+    set vss_row $row
+    break
+  }
+  incr index
+}
+set bank_y [snap [expr {$vss_row + $bank_row_offset - $bank_h / 2.0}] 0.048]
+if {$bank_y + $bank_h + $row_halo > $band_hi} {
+  error "banks at y $bank_y leave the band"
+}
+foreach inst $banks centre $bank_centres orient $bank_orients {
+  set x [snap [expr {$centre - $bank_w / 2.0}] $grid_x]
+  place_macro -macro_name [$inst getName] -location [list $x $bank_y] -orientation $orient -exact
 }
 
 # ----------------------------------------------------------------------------

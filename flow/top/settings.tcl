@@ -56,8 +56,7 @@ set param_orients   {MY R0}
 set bank_orients    {MY MY R0 R0}
 set ingress_depth   24.0
 set lookup_gap      12.96
-set bank_pin_gap    4.32
-set monitor_gap     21.6
+set bank_row_offset 16.0
 
 # ----------------------------------------------------------------------------
 # Rows and taps
