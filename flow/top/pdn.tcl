@@ -78,7 +78,14 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $v8_cut_pitch
 # strap that ends on a slice pin leaves the router no way into it. The rows
 # end 2.16 um from the slices, so no rail is cut.
 define_pdn_grid -name slices -macro -cells $slice_cell -grid_over_boundary -halo {0 1.0 0 1.0}
+
+# Sign-off counts each slice at its own run's power, about 180 mA a rail, so
+# the slices take M7 straps at three times the core's density.
+add_pdn_stripe -grid slices -layer M7 -width $m7_width \
+  -spacing [expr {$slice_m7_pitch / 2.0 - $m7_width}] -pitch $slice_m7_pitch -offset 1.0
+
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch $v6_cut_pitch
+add_pdn_connect -grid slices -layers {M7 M8}
 
 # ----------------------------------------------------------------------------
 # Memories

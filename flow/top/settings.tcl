@@ -79,6 +79,7 @@ set m8_width         1.96
 set m8_pitch         6.25
 set m7_width         0.544
 set m7_pitch         10.8
+set slice_m7_pitch   3.6
 set v6_cut_pitch     0.078
 set v8_cut_pitch     0.114
 set memory_halo      1.0
