@@ -30,6 +30,22 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.94  -offset 2.0
 
+# Rows that end beside a bank are otherwise fed from one side, over several
+# um of M1 and M2, and the banks' clock buffers stand there. An M5 pair runs
+# over the end tap on each side of every bank.
+set tap_w [um [[[ord::get_db] findMaster $tap_cell] getWidth]]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $bank_cell} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach end [list [expr {[um [$box xMin]] - $row_halo - $tap_w / 2.0}] \
+                    [expr {[um [$box xMax]] + $row_halo + $tap_w / 2.0}]] {
+    add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $die_w \
+      -offset [expr {$end - (0.12 + 0.072) / 2.0}] -number_of_straps 2
+  }
+}
+
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 12.0  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width $m7_width \
   -spacing [expr {$m7_pitch / 2.0 - $m7_width}] -pitch $m7_pitch -offset 1.0
