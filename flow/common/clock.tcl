@@ -318,6 +318,38 @@ proc port_registers {port} {
     return $found
 }
 
+# Clock pins of the registers that drive output ports through logic
+proc output_registers {ports} {
+    set block [ord::get_db_block]
+    set found {}
+    foreach pin [get_fanin -to [get_ports $ports] -startpoints_only] {
+        if {[string match */CLK [get_full_name $pin]]} {
+            set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+            if {$inst ne "NULL"} {
+                lappend found [$inst findITerm CLK]
+            }
+        }
+    }
+    return [lsort -unique $found]
+}
+
+# The net at the head of the buffers above a clock net: the output of the
+# root select or of the clock gate that the net lies behind
+proc clock_branch_root {net} {
+    while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            return $net
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
 # Nets of the buffer tree below a net, not through clock gates
 proc tree_nets {root} {
     set nets  {}
@@ -394,10 +426,13 @@ proc remove_idle_buffers {nets} {
 
 # The given register clock pins are moved, in groups of at most size, to
 # leaf buffers of their own. Each leaf buffer is driven from the tree net
-# below root, within reach um of its group, that brings the group's mean
-# arrival closest to the mean arrival of the clock's registers at every
-# corner. Returns the leaf buffers.
-proc align_registers {clock root pins master_name size reach corners} {
+# within reach um of its group, and behind the same root select or clock
+# gate as the group, that brings the group's mean arrival closest to the
+# mean arrival of the clock's registers at every corner. Returns the leaf
+# buffers.
+set ::aligned_buffers 0
+
+proc align_registers {clock pins master_name size reach corners} {
     set block  [ord::get_db_block]
     set master [[ord::get_db] findMaster $master_name]
     set reach  [ord::microns_to_dbu $reach]
@@ -405,12 +440,26 @@ proc align_registers {clock root pins master_name size reach corners} {
     foreach corner $corners {
         set target($corner) [mean_clock_arrival $clock $corner]
     }
-    set candidates [tree_nets $root]
+
+    # Registers are grouped only with others behind the same gate
+    set branches {}
+    foreach pin $pins {
+        dict lappend branches [[clock_branch_root [$pin getNet]] getName] $pin
+    }
+    set groups {}
+    dict for {name branch_pins} $branches {
+        set candidates($name) [tree_nets [$block findNet $name]]
+        foreach group [pin_groups $branch_pins $size] {
+            lappend groups [list $name $group]
+        }
+    }
 
     set buffers {}
     set emptied {}
-    foreach group [pin_groups $pins $size] {
-        set index  [llength $buffers]
+    foreach entry $groups {
+        lassign $entry branch group
+        incr ::aligned_buffers
+        set index  [expr {$::aligned_buffers - 1}]
         set buffer [odb::dbInst_create $block $master ${clock}_aligned_buffer_$index]
         set net    [odb::dbNet_create $block ${clock}_aligned_$index]
         $net setSigType CLOCK
@@ -437,7 +486,7 @@ proc align_registers {clock root pins master_name size reach corners} {
         set sta_pins [lmap pin $group {get_pins [[$pin getInst] getName]/CLK}]
         set best ""
         set best_gap 1e9
-        foreach candidate $candidates {
+        foreach candidate $candidates($branch) {
             if {$candidate in $emptied || [$candidate getName] eq [$net getName]} {
                 continue
             }
@@ -478,102 +527,4 @@ proc align_registers {clock root pins master_name size reach corners} {
     remove_idle_buffers $emptied
     estimate_parasitics -placement
     return $buffers
-}
-
-# Leaf buffers made by align_registers, measured again by the parasitics in
-# hand. Each group that lies more than tolerance ps off the mean arrival is
-# driven from the tree net whose arrival brings it closest, and the changed
-# nets are routed again. Returns the number of buffers moved.
-proc realign_registers {clock root corners reach tolerance} {
-    set block [ord::get_db_block]
-    set reach [ord::microns_to_dbu $reach]
-    foreach corner $corners {
-        set target($corner) [mean_clock_arrival $clock $corner]
-    }
-    set candidates [tree_nets $root]
-
-    set moves {}
-    foreach buffer [$block getInsts] {
-        if {![string match ${clock}_aligned_buffer_* [$buffer getName]]} {
-            continue
-        }
-        set input  [$buffer findITerm A]
-        set output [[$buffer findITerm Y] getNet]
-        set pins {}
-        foreach iterm [$output getITerms] {
-            if {[$iterm isInputSignal]} {
-                lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-            }
-        }
-        set input_pin [get_pins [$buffer getName]/A]
-        set worst 0.0
-        set offsets {}
-        foreach corner $corners {
-            set group [mean_arrival $clock $pins $corner]
-            set delay($corner) [expr {$group - [clock_arrival $clock $input_pin $corner]}]
-            set offset [expr {$group - $target($corner)}]
-            lappend offsets [format "%s %+.1f ps" $corner $offset]
-            set worst [expr {max($worst, abs($offset))}]
-        }
-        puts "[$buffer getName]: [join $offsets {, }] from the mean arrival"
-        if {$worst <= $tolerance} {
-            continue
-        }
-
-        lassign [$input getAvgXY] found x y
-        set best ""
-        set best_gap $worst
-        foreach candidate $candidates {
-            if {$candidate eq $output} {
-                continue
-            }
-            set driver ""
-            foreach iterm [$candidate getITerms] {
-                if {[$iterm isOutputSignal]} {
-                    set driver $iterm
-                }
-            }
-            if {$driver eq ""} {
-                continue
-            }
-            lassign [$driver getAvgXY] found dx dy
-            if {abs($dx - $x) + abs($dy - $y) > $reach} {
-                continue
-            }
-            set driver_pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
-            set gap 0.0
-            foreach corner $corners {
-                set arrival [expr {[clock_arrival $clock $driver_pin $corner] + $delay($corner)}]
-                set gap [expr {max($gap, abs($arrival - $target($corner)))}]
-            }
-            if {$gap < $best_gap} {
-                set best_gap $gap
-                set best $candidate
-            }
-        }
-        if {$best ne "" && $best ne [$input getNet]} {
-            puts [format "%s: from %s, %.1f ps off by this estimate" \
-                    [$buffer getName] [$best getName] $best_gap]
-            lappend moves [list $input $best]
-        }
-    }
-    if {![llength $moves]} {
-        return 0
-    }
-
-    global_route -start_incremental
-    foreach move $moves {
-        lassign $move input best
-        set old [$input getNet]
-        $input disconnect
-        $input connect $best
-        foreach net [list $old $best] {
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-        }
-    }
-    global_route -end_incremental
-    detailed_route -verbose 0
-    return [llength $moves]
 }

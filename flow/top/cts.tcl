@@ -68,12 +68,12 @@ for {set round 0} {$round < 2} {incr round} {
 # whole tree come off its setup and its hold check alike. Its registers are
 # moved to leaves of their own at the mean arrival of every corner, which
 # leaves the two checks the most room.
-foreach iterm [[root_cell clk] getITerms] {
-  if {[$iterm isOutputSignal]} {
-    set core_root [$iterm getNet]
-  }
-}
-align_registers clk $core_root [port_registers rq_tready] BUFx12_ASAP7_75t_L 24 60 {slow fast}
+align_registers clk [port_registers rq_tready] BUFx12_ASAP7_75t_L 24 60 {slow fast}
+
+# The hedge report registers spread with the banks' lanes along the band, and
+# in A0 they came out up to 47 ps after the mean, past sign-off's 30 ps port
+# window. They are set at the mean within their clock gate's branch.
+align_registers clk [output_registers {hr_tvalid hr_tdata*}] BUFx12_ASAP7_75t_L 24 60 {slow fast}
 global_connect
 
 # ----------------------------------------------------------------------------
