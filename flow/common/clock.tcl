@@ -373,9 +373,10 @@ proc tree_nets {root} {
     return $nets
 }
 
-# Groups of at most size pins, split in halves across the longer extent
-proc pin_groups {pins size} {
-    if {[llength $pins] <= $size} {
+# Groups of at most size pins and at most span um across, split in halves
+# across the longer extent
+proc pin_groups {pins size span} {
+    if {[llength $pins] <= 1} {
         return [list $pins]
     }
     set xs {}
@@ -387,14 +388,17 @@ proc pin_groups {pins size} {
     }
     set x_span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set y_span [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $pins] <= $size && max($x_span, $y_span) <= [ord::microns_to_dbu $span]} {
+        return [list $pins]
+    }
     set keyed {}
     foreach pin $pins x $xs y $ys {
         lappend keyed [list [expr {$x_span >= $y_span ? $x : $y}] $pin]
     }
     set sorted [lmap entry [lsort -real -index 0 $keyed] {lindex $entry 1}]
     set half [expr {[llength $sorted] / 2}]
-    return [concat [pin_groups [lrange $sorted 0 [expr {$half - 1}]] $size] \
-                   [pin_groups [lrange $sorted $half end] $size]]
+    return [concat [pin_groups [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
+                   [pin_groups [lrange $sorted $half end] $size $span]]
 }
 
 # Buffers left without loads, and their nets, are taken out up the tree.
@@ -424,8 +428,8 @@ proc remove_idle_buffers {nets} {
     }
 }
 
-# The given register clock pins are moved, in groups of at most size, to
-# leaf buffers of their own. Each leaf buffer is driven from the tree net
+# The given register clock pins are moved, in groups of at most size and
+# at most 25 um across, to leaf buffers of their own. Each leaf buffer is driven from the tree net
 # within reach um of its group, and behind the same root select or clock
 # gate as the group, that brings the group's mean arrival closest to the
 # mean arrival of the clock's registers at every corner. Returns the leaf
@@ -449,7 +453,7 @@ proc align_registers {clock pins master_name size reach corners} {
     set groups {}
     dict for {name branch_pins} $branches {
         set candidates($name) [tree_nets [$block findNet $name]]
-        foreach group [pin_groups $branch_pins $size] {
+        foreach group [pin_groups $branch_pins $size 25] {
             lappend groups [list $name $group]
         }
     }
