@@ -74,6 +74,20 @@ R31c   696db3d     B0 top        sign-off (whole)       -55.8     -3,039     +1.
 R31d   696db3d     A0 top        sign-off (whole)       -42.1     -1,417     -48.3   n/a       934    n/a
 R32    working     A0 top        sign-off (partial)     -26.5     n/a        -41.4   n/a       n/a    n/a
 R32    working     B0 top        sign-off (partial)     -51.3     n/a        met     n/a       n/a    n/a
+R33c   working     A0 top        sign-off (partial)     -75.3     n/a        -17.0   n/a       n/a    n/a
+R33c   working     B0 top        sign-off (partial)     -83.6     n/a        met     n/a       n/a    n/a
+R34a   31d0502     A0 top        sign-off (partial)     -118.7    -25,740    -61.8   n/a       n/a    n/a
+R34b   working     A0 top        sign-off (partial)     -65.0     -2,389     -1.5    n/a       n/a    n/a
+R34b   working     B0 top        sign-off (partial)     -27.8     -831       -4.9    n/a       n/a    n/a
+R34c   working     A0 top        sign-off (partial)     -75.0     -4,090     met     n/a       n/a    n/a
+R34c   working     B0 top        sign-off (partial)     -53.9     -7,183     met     n/a       n/a    n/a
+R34d   6a8f31c     slice         sign-off (whole)       +14.8     0          +8.6    0         0      n/a
+R34d   6a8f31c     A0 top        sign-off (whole)       -65.0     -2,389     -1.5    n/a       935    n/a
+R34d   6a8f31c     B0 top        sign-off (whole)       -27.8     -831       -4.9    n/a       936    n/a
+R35a   working     A0 top        sign-off (partial)     -65.7     -3,892     met     n/a       n/a    n/a
+R35b   working     A0 top        sign-off (partial)     -60.4     -3,828     met     n/a       n/a    n/a
+R35c   4943655     A0 top        sign-off (whole)       -36.1     -1,469     -0.3    n/a       986    n/a
+R35c   4943655     B0 top        sign-off (partial)     -53.5     -11,480    -4.0    n/a       n/a    n/a
 =====  ==========  ============  =====================  ========  =========  ======  ========  =====  ===========
 
 Runs marked "working" ran on RTL that was being changed between commits.
@@ -96,3 +110,5 @@ Records
 - r11_top_repair.rst: top repair prices, routed repair, slice clock buffers on straps, the top's GDS merge and bump feed points
 - r12_ports_and_shift.rst: output budgets as sign-off times them, the shift-mode hold stage and the SRAMs' stated power
 - r13_pin_strip_and_signoff.rst: the abstract's pin strip, the grid halo, the M4 markers in the slices' register files, the requote port window, the whole pass and a trial grid for the drop
+- r14_top_grid.rst: the top grid, the banks between bump columns, the slices' M7 and the row ends beside the banks
+- r15_clock_root_and_port_registers.rst: the clock root select, port registers at the mean arrival, the requote window and the whole pass

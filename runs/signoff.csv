@@ -25,19 +25,19 @@ hda_top_a0,bench_same_underlying_fills_per_kcycle,1000
 hda_top_a0,bench_same_underlying_two_input_fills_per_kcycle,1000
 hda_top_a0,bench_steady_end_ns,2584
 hda_top_a0,bench_steady_start_ns,1304
-hda_top_a0,cell_area_um2,12882.3
+hda_top_a0,cell_area_um2,12207.9
 hda_top_a0,core_area_um2,71472.6
 hda_top_a0,die_area_um2,120208
 hda_top_a0,excepted_endpoints,28
 hda_top_a0,exceptions,13
-hda_top_a0,hold_slack_ns,-0.048312
+hda_top_a0,hold_slack_ns,-0.000259
 hda_top_a0,max_delays_ns,0.64
 hda_top_a0,period_ns,0.64
-hda_top_a0,power_mw,535.203
-hda_top_a0,setup_slack_ns,-0.042082
-hda_top_a0,synth_cells,35275
+hda_top_a0,power_mw,534.602
+hda_top_a0,setup_slack_ns,-0.03609
+hda_top_a0,synth_cells,34944
 hda_top_a0,timed_endpoints,68992
-hda_top_a0,wire_length_um,822156
+hda_top_a0,wire_length_um,789523
 hda_top_b0,bench_cycles,6215
 hda_top_b0,bench_fills_per_kcycle,2000
 hda_top_b0,bench_requote_latency_cycles,12

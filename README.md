@@ -13,39 +13,43 @@ differ only in the top floorplan.
 ![Routed A0 top level: four slices around the central band, north strip above](doc/images/hda_top_a0.png)
 
 The design is **not signed off**. Every level is routed to GDS. The slice
-passes its whole sign-off run (SIGNOFF PASS, run R31c in
-runs/r13_pin_strip_and_signoff.rst). Both tops miss setup at SS, A0 misses
-hold on the `rq_tready` ready path, and both miss their 2% static drop share
-at the hedge monitor's banks. These misses, and the deck's M4 width markers
-inside the slices' register files, which sign-off reads without the
-register files' pins, stand in [signoff/pending](signoff/pending). The RTL
-is frozen at commit 683b6c5 (doc/plan.rst, RTL freeze); the top outlines
-were enlarged after it for B0's band, with the RTL unchanged.
+passes its whole sign-off run (SIGNOFF PASS, run R34d). The tops now meet
+their 2% static drop share (R35c). A0's whole run reads SIGNOFF FAIL on the
+port skew of eight hedge report registers, which is now listed as pending.
+Both tops miss setup at SS, at the requote port and inside the hedge
+monitor. These misses, and the deck's M4 width markers inside the slices'
+register files, which sign-off reads without the register files' pins,
+stand in [signoff/pending](signoff/pending). The RTL is frozen at commit
+683b6c5 (doc/plan.rst, RTL freeze). One change was made after the freeze,
+for a reason from a report, and is listed there: the clock root select is
+built from kit cells. The top outlines were enlarged after the freeze for
+B0's band, with the RTL unchanged.
 
 ## Targets and results
 
 The table below holds the specification's targets against the latest
-measured figures. Runs are recorded in [runs/](runs/runs.rst). Every figure
-comes from the whole sign-off runs R31c (slice, B0) and R31d (A0), on the
-tops' layouts of commit 696db3d and the slice's layout, unchanged since
-commit 5b7afa4, unless another run is named. The tops' runs read SIGNOFF
-OPEN, with every miss listed in signoff/pending.
+measured figures. Runs are recorded in [runs/](runs/runs.rst). A0's figures
+come from its whole sign-off run R35c and B0's from the partial run R35c
+(slack, clocks, drop, LVS and routing) on the same commit, with the bench,
+coverage and mutant figures from A0's run, and the slice's from its whole
+run R34d on its layout, unchanged since commit 5b7afa4, unless another run
+is named (runs/r15_clock_root_and_port_registers.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Fill throughput, workload | at least 2000 fills per 1000 cycles | 2000 | bench `test=workload`, R31c |
-| Fill to first requote, uncontended | at most 14 cycles | 12 | bench, R31c |
-| Fills on one underlying | accumulate in consecutive cycles (1000 per 1000 cycles) | 1000 | bench `test=same_underlying`, R31c |
-| Setup at 640 ps, SS, 5% OCV, 19 ps | no negative slack | slice +14.8 ps; A0 -42.1 ps; B0 -55.8 ps | R31c |
-| Hold with 8 ps, SS and FF | no negative slack | slice +8.6 ps; A0 -48.3 ps (`rq_tready`, SS); B0 met | R31c |
-| Clock port skew | 32 ps | slice 11.8 ps (R29, on the same slice layout); A0 and B0 pass | R31c |
-| SLVT share | at most 28% of cells | slice 14.1%, A0 chip 14.2%, B0 chip 14.7% | `make slvt-share`, R31c |
-| Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.87% (R29, on the same slice layout); A0 top 4.58%; B0 top 4.91% (at the bump feed points) | R31c |
-| Power at the SS workload | 300 mW (66 mW per slice, 36 mW top) | with each SRAM at its stated power: slice 46.0 mW, A0 top 32.6 mW and block 216.7 mW, B0 top 32.8 mW and block 216.8 mW; sign-off's figure, with the SRAM models' Liberty power on top: slice 114.9 mW, A0 535.2 mW, B0 535.4 mW | `make power-budget`, R31c |
-| Top utilization, placed | B0 at most 70% of its rows | A0 48.5%, B0 68.2% | `make floorplan-check`, R31c |
-| Router DRC, deck DRC, LVS | none | router: slice 0, tops 16 V6 cut-spacing markers each; deck DRC: slice pass, A0 and B0 M4 width markers inside the slices' register files (pending, 'tool:'); LVS: every level passes | R31c |
-| Coverage | 90% of lines and branches | 100% and 100% | R31c sign-off |
-| Mutants | sign-off bars | 28 of 30 (93.3%), control 19 of 20 | R31c sign-off, A0 |
+| Fill throughput, workload | at least 2000 fills per 1000 cycles | 2000 | bench `test=workload`, R35c |
+| Fill to first requote, uncontended | at most 14 cycles | 12 | bench, R35c |
+| Fills on one underlying | accumulate in consecutive cycles (1000 per 1000 cycles) | 1000 | bench `test=same_underlying`, R35c |
+| Setup at 640 ps, SS, 5% OCV, 19 ps | no negative slack | slice +14.8 ps; A0 -36.1 ps; B0 -53.5 ps | R34d, R35c |
+| Hold with 8 ps, SS and FF | no negative slack | slice +8.6 ps; A0 -0.3 ps (`rq_tready`, shift mode); B0 -4.0 ps (AXI4-Lite inputs, FF) | R34d, R35c |
+| Clock port skew | 32 ps | slice 11.8 ps (R29, on the same slice layout); A0 47.8 ps at 8 hedge report registers; B0 39.9 ps at 9 hedge queue registers | R35c |
+| SLVT share | at most 28% of cells | slice 14.1%, A0 chip 13.9%, B0 chip 12.6% | `make slvt-share`, R35c |
+| Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.87% (R29, on the same slice layout); A0 top 1.83% and 1.85%; B0 top 1.81% and 1.84% (at the bump feed points) | R35c |
+| Power at the SS workload | 300 mW (66 mW per slice, 36 mW top) | with each SRAM at its stated power: slice 46.0 mW, A0 top 32.6 mW and block 216.7 mW, B0 top 32.8 mW and block 216.8 mW (R31c); sign-off's figure, with the SRAM models' Liberty power on top: slice 114.9 mW, A0 534.6 mW | `make power-budget`, R31c; sign-off, R35c |
+| Top utilization, placed | B0 at most 70% of its rows | A0 48.5%, B0 69.3% | floorplan check, R35c |
+| Router DRC, deck DRC, LVS | none | router: slice 0, A0 0, B0 4 markers left by the routed repair (sign-off routing check passes); deck DRC: slice pass, A0 986 M4 width markers inside the slices' register files (pending, 'tool:'), B0 not run on these layouts; LVS: slice and A0 pass, B0 pass | R34d, R35c |
+| Coverage | 90% of lines and branches | 100% and 100% | R35c sign-off, A0 |
+| Mutants | sign-off bars | 90% (27 of 30), control 95% | R35c sign-off, A0 |
 
 Cell counts at the latest synthesis are 38,446 per slice (planned 72,000).
 The slice is at the largest window (W = 16), so its count stands as
@@ -53,39 +57,46 @@ measured.
 
 ## Open items
 
-- Top timing at the requote port. `rq_tready` and the requote outputs keep
-  224 ps each inside the block, and the 5% derates of a tree about 640 ps
-  deep, which sign-off takes in full against a reference pin, use about
-  63 ps of each setup and each hold check. The ready path's setup and hold
-  windows do not overlap with this tree: A0 misses hold by 48.3 ps at SS,
-  B0 misses setup by 55.8 ps. The fix needs the ready-path registers on
-  one leaf at the reference's arrival, a clock root multiplexer with one
-  clock pin and a shallower top tree (runs/r13_pin_strip_and_signoff.rst).
-- Other top setup misses at SS, down to -42.1 ps in A0, from the clear
-  walk flag into the hedge banks' write data and from the hedge queues into
-  the report register.
-- The tops' static drop at the hedge monitor's banks, read from the bump
-  feed points (A0 4.58%, B0 4.91%), against 2%. A trial grid brought them
-  to 2.68% and 2.96% (R32), which is not yet in the flow.
+- The requote port window. `rq_tready` keeps 224 ps inside the block,
+  counted from the register nearest the mean clock arrival with no
+  common-path credit. With a mean arrival of about 626 ps at SS, the early
+  and late clock spreads of the reference and of the capture register leave
+  a window of about 2 ps for the path between the setup and the hold limit
+  (runs/r15_clock_root_and_port_registers.rst). The ready-path registers now
+  sit at the mean, hold is met and setup misses by 34.4 ps in A0. A window
+  of 40 ps needs the mean arrival near 480 ps, which takes a faster path
+  from the `clk` pin (its first buffer stands 137 um away, past the channel
+  between the south slices, which has no rows), a shallower distribution to
+  the slices' pins and a shallower slice tree.
+- Setup inside the top at SS, down to -36.1 ps in A0 from the hedge lanes'
+  valid flags into the queue entries' clock gate enables. B0 misses at 727
+  endpoints in all, and has no whole run on the R35c layouts (its deck DRC,
+  bench and electrical checks last ran whole in R34d, before the grid).
+- Port skew at hedge monitor registers: A0 at eight report registers behind
+  the report clock gate (47.8 ps against 32 ps), B0 at nine queue registers
+  behind `hr_tready` (39.9 ps). The banks moved between the bump columns for
+  the drop, the monitor lanes spread along the band, and within that gate's
+  branch the tree stage found no net that sets these registers' leaves
+  nearer the mean.
 - Deck DRC: the M4 width markers at the tops all lie inside the slices'
   register files, on the slice's own vias over their M4 rails. Sign-off
   reads the SRAMs inside the slice's GDS without their LEF pins, so these
   rows are pending with a 'tool:' reason, and the slice's own run, which
-  passes the deck over the same vias, stands in for them.
-- The router's 16 V6 cut-spacing markers at each top, where core M6 straps
-  run onto the east and west slices' supply pins. A grid halo on every
-  slice edge cleared them but moved the hedge report registers out of the
-  port skew window (R31a), so it was not kept.
+  passes the deck over the same vias, stands in for them. The A0 run of
+  R35c, on sign-off 1.6d, read them again. B0's deck was not run on the
+  R35c layouts.
 - Power: sign-off adds each SRAM's stated power to the fake SRAM model's
   own Liberty power (about 69 mW per slice against the 31 mW stated), so
   its block figure (535 mW) is over the 300 mW budget. With each SRAM at
-  its stated power (`make power-budget`) every budget is met.
-- Flat timing across the hierarchy misses (signoff/pending, flat_timing).
+  its stated power (`make power-budget`, last run on R31c) every budget is
+  met. The static drop of R35c passes with sign-off's larger figures.
+- Flat timing across the hierarchy misses (signoff/pending, flat_timing,
+  last run on the R31 layouts).
 - Mutant survivors with no port-visible effect: clock-gate test enables and
   an SRAM read enable held on, and the epoch armed flag
   (runs/r06_mutants.rst, runs/r11_top_repair.rst).
-- CI routes every level and runs the routed repair; it takes about 100
-  minutes on this machine, against an aim of 30.
+- CI routes every level and runs the routed repair; it takes about an hour
+  on this machine, against an aim of 30 minutes.
 
 ## Building and testing
 
