@@ -74,7 +74,9 @@ SIM_DIR     = build/sim
 SIM_FILES   = $(sort $(wildcard rtl/lib/*.v)) $(sort $(wildcard rtl/slice/*.v)) \
               $(sort $(wildcard rtl/top/*.v)) $(sort $(wildcard sim/macros/*.v)) \
               tb/hda_model.sv tb/hda_bench_pkg.sv tb/hda_tb.sv
-SIM_CELLS   = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+SIM_CELLS   = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+              $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+              $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v
 BENCH_RUNS  = $(shell python3 -c "import json; print(' '.join(a.split('=', 1)[1] for a in json.load(open('design.json'))['bench']['plusargs']))")
 
 .PHONY: bench-sim
@@ -82,7 +84,7 @@ bench-sim:
 	@mkdir -p $(SIM_DIR)
 	@failed=0; \
 	for run in $(BENCH_RUNS); do \
-	  $(SIM_RUN) $(SIM_FILES) -v $(SIM_CELLS) --top hda_tb --seed 1 +test=$$run > $(SIM_DIR)/$$run.log 2>&1; \
+	  $(SIM_RUN) $(SIM_FILES) $(addprefix -v ,$(SIM_CELLS)) --top hda_tb --seed 1 +test=$$run > $(SIM_DIR)/$$run.log 2>&1; \
 	  status=$$?; \
 	  if [ $$status -eq 0 ] && [ "$$(grep -E 'BENCH (PASS|FAIL)' $(SIM_DIR)/$$run.log | tail -1)" = "BENCH PASS" ]; then \
 	    echo "PASS  $$run"; \
