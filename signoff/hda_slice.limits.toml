@@ -39,3 +39,8 @@ corner                      = "SS"
 macro_mw.fakeram_256x128    = 4.0
 macro_mw.fakeregfile_128x64 = 3.0
 macro_mw.fakeregfile_32x46  = 1.5
+
+# Outline reached at the RTL freeze (160.488 x 135.000 um); it may shrink, never grow
+[[goal]]
+figure = "die_area_um2"
+max    = 21666

@@ -92,3 +92,8 @@ max    = 14
 [[goal]]
 figure = "bench_min_same_underlying_fills_per_kcycle"
 min    = 1000
+
+# Outline reached at the RTL freeze (355.320 x 338.310 um); it may shrink, never grow
+[[goal]]
+figure = "die_area_um2"
+max    = 120209
