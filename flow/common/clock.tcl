@@ -532,3 +532,170 @@ proc align_registers {clock pins master_name size reach corners} {
     estimate_parasitics -placement
     return $buffers
 }
+
+# ----------------------------------------------------------------------------
+# Planned tree of the slice
+# ----------------------------------------------------------------------------
+# Mean location of a list of instance terminals
+proc pin_centroid {pins} {
+    set x_sum 0.0
+    set y_sum 0.0
+    foreach pin $pins {
+        lassign [$pin getAvgXY] found x y
+        set x_sum [expr {$x_sum + $x}]
+        set y_sum [expr {$y_sum + $y}]
+    }
+    set count [llength $pins]
+    return [list [expr {int($x_sum / $count)}] [expr {int($y_sum / $count)}]]
+}
+
+proc net_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend sinks $iterm
+        }
+    }
+    return $sinks
+}
+
+proc place_at {inst location} {
+    lassign $location x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+
+# A clock gate whose registers spread wider than one leaf cluster would need
+# a tree of its own below it, two stages deep. Each gate is copied once for
+# each cluster instead, and each copy stands at its cluster and drives it
+# directly. The copies share the gate's enable and test enable.
+proc split_clock_gates {size span master_name} {
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    set gates {}
+    foreach inst [$block getInsts] {
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            lappend gates $inst
+        }
+    }
+    set copies 0
+    foreach gate $gates {
+        set output [[$gate findITerm GCLK] getNet]
+        set index 0
+        foreach group [pin_groups [net_sinks $output] $size $span] {
+            if {$index == 0} {
+                set cell $gate
+                $cell swapMaster $master
+            } else {
+                set cell [odb::dbInst_create $block $master [$gate getName]_leaf$index]
+                set net  [odb::dbNet_create $block [$output getName]_leaf$index]
+                $net setSigType CLOCK
+                foreach pin {CLK ENA SE} {
+                    [$cell findITerm $pin] connect [[$gate findITerm $pin] getNet]
+                }
+                [$cell findITerm GCLK] connect $net
+                foreach pin $group {
+                    $pin connect $net
+                }
+                incr copies
+            }
+            place_at $cell [pin_centroid $group]
+            incr index
+        }
+    }
+    puts "Clock gates: [llength $gates], leaf copies: $copies"
+}
+
+# Registers on the root net itself are grouped behind buffers, which stand in
+# for the clock gates' delay.
+proc buffer_free_registers {net size span master_name} {
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    set pins {}
+    foreach pin [net_sinks $net] {
+        if {[string match SDF* [[[$pin getInst] getMaster] getName]]} {
+            lappend pins $pin
+        }
+    }
+    if {![llength $pins]} {
+        return
+    }
+    set index 0
+    foreach group [pin_groups $pins $size $span] {
+        set cell [odb::dbInst_create $block $master clock_free_buffer_$index]
+        set leaf [odb::dbNet_create $block clock_free_$index]
+        $leaf setSigType CLOCK
+        [$cell findITerm A] connect $net
+        [$cell findITerm Y] connect $leaf
+        foreach pin $group {
+            $pin connect $leaf
+        }
+        place_at $cell [pin_centroid $group]
+        incr index
+    }
+    puts "Free registers: [llength $pins] behind $index buffers"
+}
+
+# Each SRAM gets a buffer of its own on the root net, at the level of the
+# clock gates. A buffer at the pin lands at the end of a row beside the macro
+# halo, where the rails may run several microns to the first strap, and its
+# current then drops over 1% of the supply along them, so it is placed over
+# the nearest strap of the given layer.
+proc buffer_sram_clocks {pins net master_name strap_layer} {
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    set sites  [strap_sites $block $master $strap_layer]
+    set by_inst {}
+    foreach entry $pins {
+        dict lappend by_inst [[[lindex $entry 0] getInst] getName] [lindex $entry 0]
+    }
+    set index 0
+    dict for {name iterms} $by_inst {
+        set cell [odb::dbInst_create $block $master sram_clock_buffer_$index]
+        set leaf [odb::dbNet_create $block sram_clock_$index]
+        $leaf setSigType CLOCK
+        [$cell findITerm A] connect $net
+        [$cell findITerm Y] connect $leaf
+        foreach iterm $iterms {
+            $iterm connect $leaf
+        }
+        lassign [pin_centroid $iterms] px py
+        set location [list $px $py R0]
+        set best 1e18
+        foreach site $sites {
+            lassign $site x y
+            set distance [expr {abs($x + [$master getWidth] / 2 - $px) + abs($y - $py)}]
+            if {$distance < $best} {
+                set best $distance
+                set location $site
+            }
+        }
+        lassign $location x y orient
+        $cell setOrient $orient
+        place_at $cell [list $x $y]
+        incr index
+    }
+}
+
+# One level of drivers above the sinks of a net. The sinks are clustered,
+# each cluster gets a buffer at its centroid, and the buffers become the
+# net's sinks.
+proc add_tree_level {net size span master_name prefix} {
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    set sinks  [net_sinks $net]
+    set index 0
+    foreach group [pin_groups $sinks $size $span] {
+        set cell [odb::dbInst_create $block $master ${prefix}_$index]
+        set leaf [odb::dbNet_create $block ${prefix}_net_$index]
+        $leaf setSigType CLOCK
+        foreach pin $group {
+            $pin connect $leaf
+        }
+        [$cell findITerm Y] connect $leaf
+        [$cell findITerm A] connect $net
+        place_at $cell [pin_centroid $group]
+        incr index
+    }
+    puts "$prefix: $index drivers over [llength $sinks] sinks"
+}

@@ -1,6 +1,6 @@
 # ============================================================================
 # cts.tcl
-# Clock tree, SRAM clocks and post-tree repair
+# Planned clock tree and post-tree repair
 # ============================================================================
 
 source flow/common/libraries.tcl
@@ -10,29 +10,27 @@ source flow/common/clock.tcl
 load_stage 6_place
 
 set block [ord::get_db_block]
+set clk   [[$block findBTerm clk] getNet]
 
 # ----------------------------------------------------------------------------
-# SRAM clock pins
+# Leaf level
 # ----------------------------------------------------------------------------
+# The tree is built by hand in three levels of drivers above the clock gates,
+# which drive their registers directly. The tree builder grew an H-tree six
+# stages deep, with two more below each gate.
 set sram_pins [sram_clock_pins $block {}]
 
-# ----------------------------------------------------------------------------
-# Tree
-# ----------------------------------------------------------------------------
-# The platform's clock wire values are those of a thin layer. The tree is
-# routed on M5 and above, so it is estimated with M5.
-set_wire_rc -clock -layer M5
-
-clock_tree_synthesis \
-    -buf_list       {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
-    -root_buf       BUFx24_ASAP7_75t_L \
-    -max_skew       20 \
-    -max_sink_slew  45
+split_clock_gates     20 20 ICGx4_ASAP7_75t_L
+buffer_free_registers $clk 20 20 BUFx4_ASAP7_75t_L
+buffer_sram_clocks    $sram_pins $clk BUFx12_ASAP7_75t_L M5
 
 # ----------------------------------------------------------------------------
-# SRAMs onto the leaves
+# Drivers
 # ----------------------------------------------------------------------------
-hang_sram_clocks $sram_pins BUFx12_ASAP7_75t_L M5
+add_tree_level $clk 14 30  BUFx16f_ASAP7_75t_L clock_leaf
+add_tree_level $clk 8  70  BUFx24_ASAP7_75t_L  clock_branch
+add_tree_level $clk 16 200 BUFx24_ASAP7_75t_L  clock_root
+detailed_placement
 global_connect
 
 # ----------------------------------------------------------------------------
@@ -43,8 +41,10 @@ global_connect
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
 
 estimate_parasitics -placement
+report_clock_latency
 repair_design
 repair_timing -setup -setup_margin 5
 repair_timing -hold  -hold_margin 10
