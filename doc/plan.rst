@@ -262,10 +262,13 @@ by far (see runs/). West and east pins lie at the ends of the
 band, clear of the strip. South pins sit around the channel and in front of
 the south slices, and north pins along the north edge over the columns.
 
-B0 removes the north strip. The die keeps its width, its south, west and east
-pins and its slice positions, and the north pins keep their order and x
-offsets on the lowered edge. The band is sized in A0 so that B0 holds all
-top logic, placed and repaired, at no more than 70% of its rows and
+B0 removes the north strip. The strip is 20.250 um high, which is 6% of A0's
+height rounded to whole rows of 0.27 um. The revision comparison
+(``make revisions-compare``) reads the strip height from the sentence before,
+so that the figure is stated once. The die keeps its width, its south, west
+and east pins and its slice positions, and the north pins keep their order
+and x offsets on the lowered edge. The band is sized in A0 so that B0 holds
+all top logic, placed and repaired, at no more than 70% of its rows and
 memories. The floorplan estimates this from the synthesized cells with scan
 flip-flops, 5% of growth through placement (port buffers and repair), taps
 and memories, over the band's row span less the row halos at the slice
