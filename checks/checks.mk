@@ -186,3 +186,5 @@ flat-timing-bad: flat-placed-views
 	cat $(CHECKS_DIR)/flat_timing_bad.log; \
 	[ $$status -ne 0 ] && grep -q '^FAIL  setup WNS' $(CHECKS_DIR)/flat_timing_bad.log && \
 	  grep -Eq 'crossing setup +-[0-9.]+ ps .*\(u_slice0 to top\)' $(CHECKS_DIR)/flat_timing_bad.log
+
+include checks/revisions/revisions.mk
