@@ -79,3 +79,8 @@ Liberty    Timing views at the slow, typical and fast corners
 SDC        Constraints of each mode
 Reports    Timing at every corner and mode, IR drop
 =========  ======================================================
+
+The two revisions are compared by ``make revisions-compare`` on their final
+DEF and GDS. It fails unless B0's outline, pins and slice placements follow
+A0 as stated above, and the slice cell in both GDS files and the slice
+abstract that both were merged with are the slice's own.

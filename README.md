@@ -119,6 +119,7 @@ run on a bad input that must fail. Other targets:
 | `make four-state` | No control output unknown after reset, at both levels |
 | `make slvt-share`, `make power-budget`, `make flat-timing` | SLVT share and utilization, power against the plan's budgets, flat timing across the hierarchy |
 | `make equiv-slice equiv-top-a0 equiv-top-b0` | Last netlists proved equal to the RTL |
+| `make revisions-compare` | B0 against A0: outline, pins, slice placements, and the slice layout and abstract in both tops (runs/r16_revision_compare.rst) |
 
 The project needs the installed sign-off command `signoff` (configured in
 signoff/), the ASAP7 platform under `$FLOW_HOME`, OpenROAD for pictures and
