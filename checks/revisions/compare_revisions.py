@@ -20,6 +20,15 @@ STRIP_SENTENCE = re.compile(r"The strip is (\d+\.\d+) um high")
 SLICES = ["u_slice0", "u_slice1", "u_slice2", "u_slice3"]
 SLICE_LINE = re.compile(r"^\s*- (u_slice\d+) (\S+) \+ (FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+) ;$")
 
+# ASAP7 placement boundary layer
+BOUNDARY_LAYER = (235, 0)
+
+# DEF orientation of a GDS placement, by mirror and rotation in degrees
+PLACEMENT_ORIENTATIONS = {
+    (False, 0): "N", (False, 90): "W", (False, 180): "S", (False, 270): "E",
+    (True, 0): "FS", (True, 90): "FW", (True, 180): "FN", (True, 270): "FE",
+}
+
 # A point of a pin shape turned by the pin's orientation
 ORIENTATIONS = {
     "N": lambda x, y: (x, y),    "S": lambda x, y: (-x, -y),
@@ -220,14 +229,27 @@ def read_slice_gds(path, slice_name, top_name=None):
         raise Unusable(f"{path} holds no cell {slice_name}")
     slice_cell = layout.cell(slice_name)
     digests = layer_digests(layout, slice_cell.cell_index(), {})
+    boundary_layer = layout.find_layer(*BOUNDARY_LAYER)
+    if boundary_layer is None or slice_cell.shapes(boundary_layer).is_empty():
+        raise Unusable(f"{path}: {slice_name} has no placement boundary on layer {BOUNDARY_LAYER[0]}/{BOUNDARY_LAYER[1]}")
+    boundary = slice_cell.dbbox_per_layer(boundary_layer)
+
+    # Placements as DEF gives them, the boundary's lower left corner and the
+    # orientation
     placements = None
     if top_name is not None:
         if not layout.has_cell(top_name):
             raise Unusable(f"{path} holds no cell {top_name}")
-        top = layout.cell(top_name)
-        placements = sorted(str(instance.dcplx_trans) for instance in top.each_inst()
-                            if instance.cell_index == slice_cell.cell_index())
-    return digests, placements
+        placements = []
+        for instance in layout.cell(top_name).each_inst():
+            if instance.cell_index != slice_cell.cell_index():
+                continue
+            turn = instance.dcplx_trans
+            corner = (turn * boundary).p1
+            orientation = PLACEMENT_ORIENTATIONS.get((turn.is_mirror(), round(turn.angle) % 360), str(turn))
+            placements.append(f"({corner.x:.3f}, {corner.y:.3f}) {orientation}")
+        placements.sort()
+    return digests, boundary, placements
 
 
 def combined(digests):
@@ -367,9 +389,9 @@ def compare(args):
     master = masters.pop()
 
     # Slice layout in the GDS
-    reference, _ = read_slice_gds(args.slice_gds, master)
-    a0_digests, a0_placements = read_slice_gds(args.a0[1], master, a0.name)
-    b0_digests, b0_placements = read_slice_gds(args.b0[1], master, b0.name)
+    reference, reference_boundary, _ = read_slice_gds(args.slice_gds, master)
+    a0_digests, a0_boundary, a0_placements = read_slice_gds(args.a0[1], master, a0.name)
+    b0_digests, b0_boundary, b0_placements = read_slice_gds(args.b0[1], master, b0.name)
     faults = []
     for revision, digests in (("A0", a0_digests), ("B0", b0_digests)):
         layers = reference.keys() | digests.keys()
@@ -379,14 +401,31 @@ def compare(args):
                           f"{', '.join(changed)}")
     row(f"slice cell {master}, slice GDS {combined(reference)[:12]}",
         combined(a0_digests)[:12], combined(b0_digests)[:12], faults)
-    row(f"{master} placements in GDS", str(len(a0_placements)), str(len(b0_placements)),
-        [] if a0_placements == b0_placements and len(a0_placements) == len(SLICES) else
-        [f"{master} placements in GDS differ: A0 {'; '.join(a0_placements)}, B0 {'; '.join(b0_placements)}"])
+    faults = []
+    for revision, design, placements in (("A0", a0, a0_placements), ("B0", b0, b0_placements)):
+        placed = sorted(f"({design.microns(x)}, {design.microns(y)}) {orientation}"
+                        for _, _, x, y, orientation in design.slices.values())
+        if placements != placed:
+            faults.append(f"{master} placements in the {revision} GDS, {'; '.join(placements)}, "
+                          f"differ from its DEF, {'; '.join(placed)}")
+    row(f"{master} placements in GDS, as in DEF", str(len(a0_placements)), str(len(b0_placements)), faults)
 
     # Slice abstract
     reference_lef = macro_text(args.slice_lef, master)
     if reference_lef is None:
         raise Unusable(f"{args.slice_lef} has no single MACRO {master}")
+    size = re.search(r"^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;", reference_lef, re.MULTILINE)
+    if size is None:
+        raise Unusable(f"{args.slice_lef}: MACRO {master} has no SIZE")
+    size = f"{float(size[1]):.3f} x {float(size[2]):.3f}"
+
+    def extent(box):
+        return f"{box.width():.3f} x {box.height():.3f}"
+
+    row(f"{master} boundary, LEF size {size}", extent(a0_boundary), extent(b0_boundary),
+        [f"the {name} boundary of {master} is {extent(box)} um at {box.p1}, where the LEF gives {size} um from the origin"
+         for name, box in (("slice GDS", reference_boundary), ("A0 GDS", a0_boundary), ("B0 GDS", b0_boundary))
+         if extent(box) != size or box.p1 != db.DPoint(0, 0)])
     merged = {revision: merged_lef(layer_file, master)
               for revision, layer_file in (("A0", args.a0[2]), ("B0", args.b0[2]))}
     row(f"{master} LEF macro, slice LEF {short(reference_lef)}",

@@ -61,5 +61,5 @@ revisions-compare-bad:
 	$(PYTHON_EXE) tests/cases/revision_faults.py slice_shape $(REVISIONS_B0_GDS) $(REVISIONS_DIR)/slice_shape.gds
 	@$(call revisions_reject,$(REVISIONS_DIR)/south_pin.def,$(REVISIONS_B0_GDS),south_pin,^FAIL  south pin gw_valid moved)
 	@$(call revisions_reject,$(REVISIONS_DIR)/north_swap.def,$(REVISIONS_B0_GDS),north_swap,^FAIL  north pin (order differs|hr_tdata\[[01]\]:))
-	@$(call revisions_reject,$(REVISIONS_DIR)/slice_site.def,$(REVISIONS_B0_GDS),slice_site,^FAIL  u_slice1 stands at hda_slice .183\.654)
+	@$(call revisions_reject,$(REVISIONS_DIR)/slice_site.def,$(REVISIONS_B0_GDS),slice_site,^FAIL  (u_slice1 stands at hda_slice .183\.654|hda_slice placements in the B0 GDS))
 	@$(call revisions_reject,$(REVISIONS_B0_DEF),$(REVISIONS_DIR)/slice_shape.gds,slice_shape,^FAIL  slice cell hda_slice in the B0 GDS differs from the slice GDS on layers 20/0$$)
