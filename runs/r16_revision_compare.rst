@@ -23,8 +23,10 @@ West, east, south pins   Same names on the same edge, same layers and shapes at 
 North pins               Same names in the same order along x, same layers and x extents, y
                          lowered by exactly the strip height
 Slice instances          ``u_slice0`` to ``u_slice3`` with the same cell, location, orientation
-                         and status in both DEFs, and the same four placements in both GDS
+                         and status in both DEFs, and placed in each GDS as in its DEF
 Slice cell               The slice cell in each top GDS equals the slice GDS, layer by layer
+Slice boundary           The slice's placement boundary (layer 235/0) in every GDS matches the
+                         LEF size at the origin
 Slice abstract           The LEF macro that each top's GDS merge read equals the slice LEF
 =======================  ======================================================================
 
@@ -43,27 +45,28 @@ databases.
 Result on the R35c layouts
 ==========================
 
-The run passed in 41 s on one core, with at most 1.1 GB resident. Its table
+The run passed in 38 s on one core, with at most 1.1 GB resident. Its table
 is below.
 
 ::
 
-    item                                          A0                               B0                               result
-    outline width (um)                            355.320                          355.320                          ok
-    outline height (um), strip 20.250             338.310                          318.060                          ok
-    west pins                                     260                              260                              ok
-    east pins                                     146                              146                              ok
-    south pins                                    287                              287                              ok
-    north pins, lowered by the strip              130                              130                              ok
-    signal pins on no single edge                 0                                0                                ok
-    supply pins (not compared)                    2                                2                                ok
-    u_slice0                                      hda_slice (11.232, 0.000) N      hda_slice (11.232, 0.000) N      ok
-    u_slice1                                      hda_slice (183.600, 0.000) N     hda_slice (183.600, 0.000) N     ok
-    u_slice2                                      hda_slice (11.232, 183.060) FS   hda_slice (11.232, 183.060) FS   ok
-    u_slice3                                      hda_slice (183.600, 183.060) FS  hda_slice (183.600, 183.060) FS  ok
-    slice cell hda_slice, slice GDS 06e32571d7c0  06e32571d7c0                     06e32571d7c0                     ok
-    hda_slice placements in GDS                   4                                4                                ok
-    hda_slice LEF macro, slice LEF c682d75dcf18   c682d75dcf18                     c682d75dcf18                     ok
+    item                                            A0                               B0                               result
+    outline width (um)                              355.320                          355.320                          ok
+    outline height (um), strip 20.250               338.310                          318.060                          ok
+    west pins                                       260                              260                              ok
+    east pins                                       146                              146                              ok
+    south pins                                      287                              287                              ok
+    north pins, lowered by the strip                130                              130                              ok
+    signal pins on no single edge                   0                                0                                ok
+    supply pins (not compared)                      2                                2                                ok
+    u_slice0                                        hda_slice (11.232, 0.000) N      hda_slice (11.232, 0.000) N      ok
+    u_slice1                                        hda_slice (183.600, 0.000) N     hda_slice (183.600, 0.000) N     ok
+    u_slice2                                        hda_slice (11.232, 183.060) FS   hda_slice (11.232, 183.060) FS   ok
+    u_slice3                                        hda_slice (183.600, 183.060) FS  hda_slice (183.600, 183.060) FS  ok
+    slice cell hda_slice, slice GDS 06e32571d7c0    06e32571d7c0                     06e32571d7c0                     ok
+    hda_slice placements in GDS, as in DEF          4                                4                                ok
+    hda_slice boundary, LEF size 160.488 x 135.000  160.488 x 135.000                160.488 x 135.000                ok
+    hda_slice LEF macro, slice LEF c682d75dcf18     c682d75dcf18                     c682d75dcf18                     ok
     revisions: PASS
 
 Duplicate shapes in the top GDS
@@ -84,23 +87,25 @@ Faulty inputs
 Each faulty input is written from the R35c B0 layout by
 tests/cases/revision_faults.py. The make target requires a non-zero exit,
 the FAIL verdict, the expected reason, and no failure of another kind. All
-four were rejected, as the table below shows, in 2 min 56 s for all four.
+four were rejected, as the table below shows, in 2 min 42 s in all.
 
-=====================================  =================================================================
-Fault in B0                            Failure reported
-=====================================  =================================================================
-South pin ``gw_valid`` 0.432 um east   ``south pin gw_valid moved: A0 M7 (171.200 0.000 171.232 0.384),
-                                       B0 M7 (171.632 0.000 171.664 0.384)``
-``hr_tdata[0]`` and ``hr_tdata[1]``    ``north pin order differs from position 0: A0 hr_tdata[0], B0
-swapped                                hr_tdata[1]``, and both pins off their lowered A0 places
-``u_slice1`` one site (0.054 um) east  ``u_slice1 stands at hda_slice (183.654, 0.000) N FIXED in B0 and
-                                       hda_slice (183.600, 0.000) N FIXED in A0``
-One M2 VDD path of the slice cell      ``slice cell hda_slice in the B0 GDS differs from the slice GDS on
-moved 0.054 um in B0's GDS             layers 20/0``
-=====================================  =================================================================
+======================================  ================================================================
+Fault in B0                             Failure reported
+======================================  ================================================================
+``gw_valid`` 0.432 um east in DEF       ``south pin gw_valid moved: A0 M7 (171.200 0.000 171.232 0.384),
+                                        B0 M7 (171.632 0.000 171.664 0.384)``
+``hr_tdata[0]`` and ``[1]`` swapped     ``north pin order differs from position 0: A0 hr_tdata[0],
+                                        B0 hr_tdata[1]``, and both pins off their lowered A0 places
+``u_slice1`` one site east in DEF       ``u_slice1 stands at hda_slice (183.654, 0.000) N FIXED in B0
+                                        and hda_slice (183.600, 0.000) N FIXED in A0``, and B0's GDS
+                                        placements no longer match its DEF
+Slice M2 path 0.054 um east in GDS      ``slice cell hda_slice in the B0 GDS differs from the slice GDS
+                                        on layers 20/0``
+======================================  ================================================================
 
 A missing B0 DEF, a DEF cut off before its PINS section ends and a plan
-without the strip sentence each ended in ``revisions: FAIL`` with exit 1.
+whose strip figure could not be read each ended in ``revisions: FAIL`` with
+exit 1. These three were run by hand and are not make targets.
 
 Not run
 =======
