@@ -73,6 +73,7 @@ class Design:
         self.slices = {}
         self.pins = {}
         self.supplies = 0
+        declared = None
         section = None
         statement = []
         try:
@@ -96,6 +97,8 @@ class Design:
                         self.die = tuple(numbers)
                     elif words[0] in ("COMPONENTS", "PINS"):
                         section = words[0]
+                        if section == "PINS":
+                            declared = int(words[1])
                 elif words[0] == "END" and words[1:2] == [section]:
                     if section == "PINS":
                         break
@@ -117,6 +120,8 @@ class Design:
                 raise Unusable(f"{path} ends before the end of its PINS section")
         if self.name is None or self.units is None or self.die is None:
             raise Unusable(f"{path} has no DESIGN, UNITS or DIEAREA line")
+        if len(self.pins) + self.supplies != declared:
+            raise Unusable(f"{path} declares {declared} pins and holds {len(self.pins) + self.supplies}")
         missing = [name for name in SLICES if name not in self.slices]
         if missing:
             raise Unusable(f"{path} places no {', '.join(missing)}")
