@@ -128,6 +128,10 @@ step equiv_a0    make equiv-top-a0
 step equiv_b0    make equiv-top-b0
 step equiv_rejects_bad make equiv-bad
 
+# A0 and B0 against each other: pins, outline and one slice layout
+step revisions             own_step revisions make revisions-compare
+step revisions_rejects_bad make revisions-compare-bad
+
 # ----------------------------------------------------------------------------
 # Constraints, taps and floorplan rules on the placed levels
 # ----------------------------------------------------------------------------
