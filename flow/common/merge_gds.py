@@ -50,8 +50,14 @@ def main():
         else:
             cell.clear()
 
+    # Kit cells in several streams
+    # A hardened block's GDS carries its own copy of every kit cell that it
+    # uses. Read over the kit's copy, the two would add up and draw each shape
+    # twice, so a later stream replaces a cell of the same name.
+    options = db.LoadLayoutOptions()
+    options.cell_conflict_resolution = db.LoadLayoutOptions.OverwriteCell
     for path in args.gds:
-        layout.read(path)
+        layout.read(path, options)
 
     # Only the top's tree is written
     result = db.Layout()
