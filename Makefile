@@ -53,6 +53,7 @@ $(TOP_SYNTH_DIR)/hda_top.v: $(STAMP_DIR)/top_synth.md5
 top-synth: $(TOP_SYNTH_DIR)/hda_top.v
 
 include flow/top.mk
+include flow/handoff.mk
 include tools/checks_sim.mk
 include tools/equivalence.mk
 include checks/checks.mk
