@@ -58,7 +58,7 @@ handoff_limits_slice = signoff/hda_slice.limits.toml
 handoff_limits_a0    = signoff/hda_top_a0.limits.toml
 handoff_limits_b0    = signoff/hda_top_b0.limits.toml
 
-.PHONY: handoff handoff-views handoff-clean
+.PHONY: handoff handoff-views handoff-check handoff-check-bad handoff-clean
 
 # ----------------------------------------------------------------------------
 # Views of one level
@@ -172,6 +172,100 @@ $(foreach r,$(TOP_REVISIONS),$(eval $(call handoff_top,$(r))))
 $(foreach l,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(l))))
 
 handoff-views: $(foreach l,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(l)/MANIFEST.json)
+
+# ----------------------------------------------------------------------------
+# Checks of the views as integration reads them
+# ----------------------------------------------------------------------------
+# Each check prints a verdict line, which is required as well as the exit
+# code, because a crash can end a session before its verdict.
+HANDOFF_CHECK_DIR = $(HANDOFF_DIR)/checks
+HANDOFF_BAD_DIR   = $(HANDOFF_DIR)/bad
+HANDOFF_CHECK_LOGS = $(HANDOFF_CHECK_DIR)
+
+handoff_clocks_slice = clk 640
+handoff_clocks_a0    = clk 640 s_axil_aclk 1280
+handoff_clocks_b0    = $(handoff_clocks_a0)
+
+handoff_blocks_slice =
+handoff_blocks_a0    = --block hda_slice=$(HANDOFF_DIR)/slice/hda_slice.gds
+handoff_blocks_b0    = $(handoff_blocks_a0)
+
+# $(1) verdict title, $(2) log, $(3) command
+define handoff_verdict
+$(3) > $(2) 2>&1; \
+status=$$?; \
+grep -E '^(FAIL|$(1))' $(2); \
+if [ $$status -ne 0 ] || ! grep -qx '$(1): PASS' $(2); then \
+  grep -qx '$(1): FAIL' $(2) || echo "$(1): FAIL (exit $$status and no verdict, see $(2))"; \
+  failed=1; \
+fi;
+endef
+
+# $(1) level, $(2) abstract, $(3) netlist, $(4) netlist with supplies
+handoff_pins = $(call handoff_verdict,pins $(1),$(HANDOFF_CHECK_LOGS)/pins_$(1).log,\
+  python3 $(HANDOFF_SCRIPTS)/check_pins.py --level $(1) --cell $(handoff_cell_$(1)) \
+    --lef $(2) --netlist $(3) --pg-netlist $(4))
+
+# $(1) level, $(2) GDS
+handoff_gds = $(call handoff_verdict,gds $(1),$(HANDOFF_CHECK_LOGS)/gds_$(1).log,\
+  $(PYTHON_EXE) $(HANDOFF_SCRIPTS)/check_gds.py --level $(1) --gds $(2) --top $(handoff_cell_$(1)) \
+    --library-gds $(KIT_GDS) $(handoff_blocks_$(1)) --allow-empty 'fake.*')
+
+# $(1) level, $(2) corner, $(3) abstract, $(4) timing view
+handoff_views = $(call handoff_verdict,views $(1) $(2),$(HANDOFF_CHECK_LOGS)/views_$(1)_$(2).log,\
+  CHECK_LEVEL=$(1) CHECK_CELL=$(handoff_cell_$(1)) CHECK_CORNER=$(2) CHECK_OUT=$(HANDOFF_CHECK_LOGS)/$(1) \
+  CHECK_TECH_LEF=$(TECH_LEF) CHECK_LEF=$(strip $(3)) CHECK_LIB=$(strip $(4)) CHECK_CLOCKS="$(handoff_clocks_$(1))" \
+    timeout $(HANDOFF_LIMIT) $(PNR_RUN) $(HANDOFF_SCRIPTS)/check_views.tcl)
+
+handoff_level_checks = \
+  $(call handoff_pins,$(1),$(HANDOFF_DIR)/$(1)/$(handoff_cell_$(1)).lef,\
+    $(HANDOFF_DIR)/$(1)/$(handoff_cell_$(1)).v,$(HANDOFF_DIR)/$(1)/$(handoff_cell_$(1)).pg.v) \
+  $(call handoff_gds,$(1),$(HANDOFF_DIR)/$(1)/$(handoff_cell_$(1)).gds) \
+  $(foreach c,$(HANDOFF_CORNERS),$(call handoff_views,$(1),$(c),$(HANDOFF_DIR)/$(1)/$(handoff_cell_$(1)).lef,\
+    $(HANDOFF_DIR)/$(1)/$(handoff_cell_$(1))_$(c).lib))
+
+handoff-check handoff-check-bad: THREADS = 1
+
+handoff-check: $(foreach l,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(l)/MANIFEST.json)
+	@mkdir -p $(foreach l,$(HANDOFF_LEVELS),$(HANDOFF_CHECK_LOGS)/$(l))
+	@failed=0; \
+	$(foreach l,$(HANDOFF_LEVELS),$(call handoff_level_checks,$(l))) \
+	if [ $$failed -ne 0 ]; then echo "handoff check: FAIL"; exit 1; fi; \
+	echo "handoff check: PASS"
+
+# Each check must reject its bad input, with the fault named:
+#   pins   A0's abstract with rq_tvalid turned into an input
+#   gds    A0's GDS with the top's VIA_VIA56 merged into the slice's cell,
+#          and with two structures of that name
+#   views  A0's SS view with its clk pin renamed
+handoff-check-bad: HANDOFF_CHECK_LOGS = $(HANDOFF_BAD_DIR)/logs
+
+handoff-check-bad: $(HANDOFF_DIR)/a0/MANIFEST.json $(HANDOFF_DIR)/slice/MANIFEST.json
+	@mkdir -p $(HANDOFF_BAD_DIR)/a0 $(HANDOFF_CHECK_LOGS)/a0
+	awk '/^ *PIN rq_tvalid$$/ { pin = 1 } pin && /DIRECTION OUTPUT/ { sub(/OUTPUT/, "INPUT"); pin = 0 } { print }' \
+	  $(HANDOFF_DIR)/a0/hda_top.lef > $(HANDOFF_BAD_DIR)/a0/hda_top.lef
+	! cmp -s $(HANDOFF_DIR)/a0/hda_top.lef $(HANDOFF_BAD_DIR)/a0/hda_top.lef
+	$(PYTHON_EXE) tests/cases/gds_name_clash.py merge $(HANDOFF_DIR)/a0/hda_top.gds $(HANDOFF_BAD_DIR)/a0/merge.gds hda_top_
+	$(PYTHON_EXE) tests/cases/gds_name_clash.py duplicate $(HANDOFF_DIR)/a0/hda_top.gds $(HANDOFF_BAD_DIR)/a0/duplicate.gds hda_top_
+	sed 's/pin("clk")/pin("clk_moved")/' $(HANDOFF_DIR)/a0/hda_top_SS.lib > $(HANDOFF_BAD_DIR)/a0/hda_top_SS.lib
+	! cmp -s $(HANDOFF_DIR)/a0/hda_top_SS.lib $(HANDOFF_BAD_DIR)/a0/hda_top_SS.lib
+	@failed=0; \
+	$(call handoff_pins,a0,$(HANDOFF_BAD_DIR)/a0/hda_top.lef,$(HANDOFF_DIR)/a0/hda_top.v,$(HANDOFF_DIR)/a0/hda_top.pg.v) \
+	[ $$failed -eq 1 ] && grep -q '^FAIL  pins a0: signal pin rq_tvalid is INPUT in the abstract and output in the netlist' \
+	  $(HANDOFF_CHECK_LOGS)/pins_a0.log || exit 1; \
+	failed=0; \
+	$(call handoff_gds,a0,$(HANDOFF_BAD_DIR)/a0/merge.gds) \
+	[ $$failed -eq 1 ] && grep -q "^FAIL  gds a0: the top's cell VIA_VIA56 takes the name of a cell of hda_slice" \
+	  $(HANDOFF_CHECK_LOGS)/gds_a0.log || exit 1; \
+	failed=0; \
+	$(call handoff_gds,a0,$(HANDOFF_BAD_DIR)/a0/duplicate.gds) \
+	[ $$failed -eq 1 ] && grep -q '^FAIL  gds a0: two structures are named VIA_VIA56' \
+	  $(HANDOFF_CHECK_LOGS)/gds_a0.log || exit 1; \
+	failed=0; \
+	$(call handoff_views,a0,SS,$(HANDOFF_DIR)/a0/hda_top.lef,$(HANDOFF_BAD_DIR)/a0/hda_top_SS.lib) \
+	[ $$failed -eq 1 ] && grep -q '^FAIL  views a0 SS: pin clk of the abstract is missing from the timing view' \
+	  $(HANDOFF_CHECK_LOGS)/views_a0_SS.log || exit 1; \
+	echo "handoff check on bad inputs: every check failed as it must"
 
 handoff:
 	@start=$$(date +%s); \
