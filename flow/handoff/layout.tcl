@@ -106,10 +106,10 @@ foreach net {VDD VSS} {
     set sources $::env(HANDOFF_VSRC_$net)
     lappend options -vsrc $sources
   } else {
-    # A slice has no bumps of its own. The top feeds it all along its M6
-    # straps from the M7 straps above them.
-    set sources "top-layer straps"
-    lappend options -source_type STRAPS
+    # A slice has no bumps of its own. The top feeds its M6 pins from M7
+    # straps 3.6 um apart, so every node on them is taken as a source.
+    set sources "every node of the top-layer pins"
+    lappend options -source_type FULL
   }
   with_output_to_variable text {analyze_power_grid {*}$options}
   if {![regexp {Percentage drop\s*:\s*(\S+)\s*%} $text -> percent]} {
