@@ -79,3 +79,72 @@ Liberty    Timing views at the slow, typical and fast corners
 SDC        Constraints of each mode
 Reports    Timing at every corner and mode, IR drop
 =========  ======================================================
+
+Views
+=====
+
+``make handoff`` writes the views of each level into its own folder of
+``build/handoff``: ``slice`` for ``hda_slice``, and ``a0`` and ``b0`` for the
+two revisions of ``hda_top``. They are taken from the routed databases as
+they stand in ``build/flow``, and a missing database is built first. Each
+timing session loads the Liberty of one corner only, so that no view or
+report mixes corners. The files of one level are listed in the table below,
+with ``CELL`` standing for the level's cell name.
+
+=============================  ===============================================================
+File                           Content
+=============================  ===============================================================
+``CELL.gds``                   Merged layout, the slices and kit cells included, with the
+                               SRAMs as empty cells
+``CELL.v``                     Final netlist without supply connections
+``CELL.pg.v``                  Final netlist with ``VDD`` and ``VSS`` connections
+``CELL.spef``                  Extracted parasitics, valid at SS, TT and FF
+``CELL.lef``                   Abstract with the pins on their layers and one obstruction
+                               per layer
+``CELL_SS.lib`` (TT, FF)       Timing view of one corner
+``CELL.func.sdc``, ``.shift``  Constraints of each mode
+``reports/timing_*``           Setup and hold paths and summaries, both modes, SS and FF
+``reports/ir_VDD.rpt`` (VSS)   Static drop of each rail, with the voltage of every cell pin
+                               in ``ir_*.csv``
+``MANIFEST.json``              Commit, clean or not, the database and step behind each
+                               file, its SHA-256, and the figures that are estimates
+=============================  ===============================================================
+
+The kit has one set of extraction rules, so one SPEF serves every corner
+and the manifest names it for each. Two more copies would add about
+200 MB to each top and suggest a corner dependence that the extraction
+does not have.
+
+The abstract of the slice is the one that the top's flow reads, which
+keeps M6 open over the slice except for its own straps and wires. The
+abstract of a top closes every layer from M1 to M9 over the whole die, so
+that nothing of the chip is routed over the block. It carries
+``SYMMETRY X Y``.
+
+The timing views are written from the functional constraints without the
+port driving cell and without the case analysis on the scan controls, so
+one view carries the functional and the scan arcs. The source constraints
+set the port delays against the register nearest the mean clock arrival,
+which a helper of the sign-off tools finds as the constraints are read. The
+hand-off SDC files name that register, as found at SS, and read in any
+timer without the helper.
+
+The timing reports are the router's timer on the extracted parasitics, with
+the slices timed by their timing views. Sign-off times the same layouts
+with its own tools, and its figures stand in the README. Every timing figure
+rests on the typical-only SRAM views, derated by 10%, and is an estimate.
+The static drop takes each SRAM at its stated power, each slice at the
+power of its own hand-off run, and every other cell at the timer's default
+switching activity, which is well above the workload's. The drop figures
+are therefore estimates, and sign-off's drop at the workload is the one
+that is judged.
+
+``make handoff-check`` reads the views as the chip integration will. For
+each level and corner the abstract and the timing view are linked into a
+wrapper that instantiates the block, and a timing report is written to
+``build/handoff/checks``. The netlists' ports must equal the abstract's
+pins in name and direction. In the GDS every structure name must be unique,
+every kit cell must equal the kit's own, every cell of the slice must equal
+the slice's GDS, and no cell of a top may take the name of a slice cell.
+``make handoff-check-bad`` shows each check failing on a damaged copy of
+A0's views.
