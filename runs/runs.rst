@@ -112,3 +112,4 @@ Records
 - r13_pin_strip_and_signoff.rst: the abstract's pin strip, the grid halo, the M4 markers in the slices' register files, the requote port window, the whole pass and a trial grid for the drop
 - r14_top_grid.rst: the top grid, the banks between bump columns, the slices' M7 and the row ends beside the banks
 - r15_clock_root_and_port_registers.rst: the clock root select, port registers at the mean arrival, the requote window and the whole pass
+- r17_handoff_views.rst: the hand-off views of R35c, their checks, and the kit cells that the tops' GDS merge drew twice
