@@ -178,8 +178,8 @@ handoff-views: $(foreach l,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(l)/MANIFEST.json)
 # ----------------------------------------------------------------------------
 # Each check prints a verdict line, which is required as well as the exit
 # code, because a crash can end a session before its verdict.
-HANDOFF_CHECK_DIR = $(HANDOFF_DIR)/checks
-HANDOFF_BAD_DIR   = $(HANDOFF_DIR)/bad
+HANDOFF_CHECK_DIR  = $(HANDOFF_DIR)/checks
+HANDOFF_BAD_DIR    = $(HANDOFF_DIR)/bad
 HANDOFF_CHECK_LOGS = $(HANDOFF_CHECK_DIR)
 
 handoff_clocks_slice = clk 640

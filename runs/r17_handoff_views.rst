@@ -138,8 +138,8 @@ Not checked
   close M9 over the whole die, power pins included.
 - The SDC files name the reference register that the SS session found.
   The FF sessions chose their own, which may differ.
-- The drop runs warn (PSM-9101) that each slice's supply pins have metal
-  that no wire or via joins to a source, and take the pins as joined.
+- The drop runs warn that each slice's supply pins have metal that no wire
+  or via joins to a source, and take the pins as joined.
 - The sign-off reports of R35c that came with the layouts read A0's drop
   as 4.17% and 4.78% and B0's as 3.41% and 4.87%, marked open, against the
   1.83% and 1.85% of A0 that the README gives for the same run. This was

@@ -39,7 +39,9 @@ report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
   -fields {fanout capacitance slew} -digits 1 > $stem.hold.rpt
 
-set summary [open $stem.summary.rpt w]
+# The summary is the make target, so it is renamed into place only once
+# every figure is in.
+set summary [open $stem.summary.tmp w]
 puts $summary [format "%-14s %s" level [file tail $out]]
 puts $summary [format "%-14s %s" mode $mode]
 puts $summary [format "%-14s %s" corner $corner]
@@ -62,6 +64,7 @@ foreach {name delay} {"setup ends" max "hold ends" min} {
   puts $summary [format "%-14s %10d failing" $name $count]
 }
 close $summary
+file rename -force $stem.summary.tmp $stem.summary.rpt
 
 # ----------------------------------------------------------------------------
 # Mode constraints, resolved
