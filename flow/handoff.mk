@@ -87,8 +87,11 @@ $(HANDOFF_DIR)/$(1)/$(handoff_cell_$(1)).spef: $(handoff_in_$(1))/final.spef
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-# Netlists, abstract of a top and the static drop per rail
-$(HANDOFF_DIR)/$(1)/reports/ir_VDD.rpt: $(handoff_in_$(1))/final.odb $(handoff_in_$(1))/final.spef \
+# Netlists, abstract of a top and the static drop per rail, all from one
+# session
+$(HANDOFF_DIR)/$(1)/reports/ir_VDD.rpt $(HANDOFF_DIR)/$(1)/reports/ir_VSS.rpt \
+$(HANDOFF_DIR)/$(1)/$(handoff_cell_$(1)).v $(HANDOFF_DIR)/$(1)/$(handoff_cell_$(1)).pg.v \
+$(HANDOFF_LAYOUT_OUTPUTS_$(1)) &: $(handoff_in_$(1))/final.odb $(handoff_in_$(1))/final.spef \
     $(HANDOFF_SCRIPTS)/layout.tcl $(call handoff_sdc_$(1),func) $(call handoff_libs_$(1),$(CORNER_SLOW)) \
     $(handoff_limits_$(1)) \
     $(HANDOFF_LAYOUT_INPUTS_$(1))
@@ -102,9 +105,6 @@ $(HANDOFF_DIR)/$(1)/reports/ir_VDD.rpt: $(handoff_in_$(1))/final.odb $(handoff_i
 	  timeout $(HANDOFF_LIMIT) $$(PNR_RUN) $(HANDOFF_SCRIPTS)/layout.tcl > $(HANDOFF_DIR)/$(1)/layout.log 2>&1 || \
 	  { tail -20 $(HANDOFF_DIR)/$(1)/layout.log; exit 1; }
 	@grep -E '^(FAIL|$(1) )' $(HANDOFF_DIR)/$(1)/layout.log
-
-$(HANDOFF_DIR)/$(1)/reports/ir_VSS.rpt $(HANDOFF_DIR)/$(1)/$(handoff_cell_$(1)).v \
-$(HANDOFF_DIR)/$(1)/$(handoff_cell_$(1)).pg.v: $(HANDOFF_DIR)/$(1)/reports/ir_VDD.rpt ;
 
 # Timing reports, one session a mode and corner. The slow corner's session
 # also writes the mode's constraints with their port references resolved.
@@ -149,13 +149,12 @@ $(HANDOFF_DIR)/slice/hda_slice_%.lib: $(HANDOFF_SLICE_IN)/hda_slice_%.lib
 define handoff_top
 HANDOFF_LAYOUT_INPUTS_$(1)   = $(HANDOFF_DIR)/slice/reports/ir_VDD.rpt flow/top/settings.tcl \
                                $(HANDOFF_TOP_IN)/$(1)/VDD.vsrc $(HANDOFF_TOP_IN)/$(1)/VSS.vsrc
+HANDOFF_LAYOUT_OUTPUTS_$(1)  = $(HANDOFF_DIR)/$(1)/hda_top.lef
 HANDOFF_LAYOUT_SETTINGS_$(1) = HANDOFF_ABSTRACT=$(HANDOFF_DIR)/$(1)/hda_top.lef \
                                HANDOFF_BLOCK_POWER="hda_slice $(HANDOFF_DIR)/slice/reports/ir_VDD.rpt" \
                                HANDOFF_TOP_SETTINGS=flow/top/settings.tcl \
                                HANDOFF_VSRC_VDD=$(HANDOFF_TOP_IN)/$(1)/VDD.vsrc \
                                HANDOFF_VSRC_VSS=$(HANDOFF_TOP_IN)/$(1)/VSS.vsrc
-
-$(HANDOFF_DIR)/$(1)/hda_top.lef: $(HANDOFF_DIR)/$(1)/reports/ir_VDD.rpt ;
 
 $(HANDOFF_DIR)/$(1)/hda_top_%.lib: $(HANDOFF_TOP_IN)/$(1)/final.odb $(HANDOFF_TOP_IN)/$(1)/final.spef \
     $(HANDOFF_SCRIPTS)/liberty.tcl constraints/hda_top.func.sdc $(HANDOFF_DIR)/slice/hda_slice_%.lib
