@@ -4,7 +4,7 @@ Hand-off views on the R35c layouts
 
 The hand-off views of the slice, A0 and B0 were built by ``make handoff``
 from the routed databases of run R35c (commit 4943655), with the scripts of
-commit 3529313 and a clean tree. The layouts were read as they stood, and
+commit f8242d6 and a clean tree. The layouts were read as they stood, and
 ``make -n handoff`` listed no layout stage. Each level got its GDS, both
 netlists, the SPEF, the abstract, Liberty at SS, TT and FF, the SDC of both
 modes, setup and hold reports of both modes at SS and FF, the static drop of
@@ -16,14 +16,15 @@ Build
 
 The build ran 21 sessions of the router, each on one thread with the
 Liberty of one corner, three at a time. The times are listed in the table
-below.
+below. They varied by about a quarter between runs, with other work on the
+machine.
 
 ==========================  ==========  ========  ===============
 Target                      Wall time   CPU time  Largest session
 ==========================  ==========  ========  ===============
-``make handoff``            65 s        190 s     1.0 GB
-``make handoff-check``      56 s        56 s      0.6 GB
-``make handoff-check-bad``  45 s        45 s      0.7 GB
+``make handoff``            74 s        217 s     1.0 GB
+``make handoff-check``      61 s        61 s      0.6 GB
+``make handoff-check-bad``  43 s        43 s      0.7 GB
 ==========================  ==========  ========  ===============
 
 GDS merge
@@ -34,7 +35,7 @@ faults:
 
 .. code-block:: text
 
-   gds a0: 338 structures, 284 kit cells compared, 1 blocks compared
+   gds a0: 338 structures, 284 kit cells compared, hardened blocks compared: hda_slice
    FAIL  gds a0: XOR2x1_ASAP7_75t_R differs from the kit's cell of that name
    FAIL  gds a0: NOR2x2_ASAP7_75t_R differs from the kit's cell of that name
 
@@ -99,23 +100,26 @@ Figures
 The timing figures are the router's timer on the extracted parasitics,
 one corner a session, with the slices timed by their Liberty views and the
 SRAMs by their typical-only views. They are estimates, and sign-off's
-figures of R35c are given beside them.
+worst figures of R35c over all modes and corners are given beside them.
 
-=====  ======================  ===============  ===============  ==================
-Level  Mode and corner         Setup WNS (ps)   Hold WNS (ps)    Sign-off, R35c
-=====  ======================  ===============  ===============  ==================
-Slice  func SS, func FF        +5.5, +82.5      +23.1, +8.9      +14.8, +8.6 (R34d)
-A0     func SS, func FF        -64.0, +44.1     +1.1, -1.2       -36.1, -0.3
-A0     shift SS, shift FF      +512.6, +576.3   +0.3, +0.5
-B0     func SS, func FF        -35.5, +66.9     +2.8, -3.1       -53.5, -4.0
-B0     shift SS, shift FF      +512.3, +574.8   -0.6, -2.7
-=====  ======================  ===============  ===============  ==================
+=====  ==================  ================  =============  =============================
+Level  Mode and corner     Setup WNS (ps)    Hold WNS (ps)  Sign-off, setup and hold (ps)
+=====  ==================  ================  =============  =============================
+Slice  func SS, func FF    +5.5, +82.5       +23.1, +8.9    +14.8 and +8.6 (R34d)
+Slice  shift SS, shift FF  +7578.7, +7777.7  +23.1, +8.9
+A0     func SS, func FF    -64.0, +44.1      +1.1, -1.2     -36.1 and -0.3 (shift, SS)
+A0     shift SS, shift FF  +512.6, +576.3    +0.3, +0.5
+B0     func SS, func FF    -35.5, +66.9      +2.8, -3.1     -53.5 and -4.0 (FF)
+B0     shift SS, shift FF  +512.3, +574.8    -0.6, -2.7
+=====  ==================  ================  =============  =============================
 
 B0's hold misses end at a requote ready-path register
 (``u_requote.entry_valid[0]``) from ``rq_tready`` in both modes, and A0's
-at FF at ``u_axil.s_axil_arready`` from ``s_axil_rready``. The static drop is listed in the table below.
-It takes each SRAM at its stated power, each slice at the power of the
-slice's own run and every other cell at the timer's default activity.
+at FF at ``u_axil.s_axil_arready`` from ``s_axil_rready``.
+
+The static drop is listed in the table below. It takes each SRAM at its
+stated power, each slice at the power of the slice's own run and every
+other cell at the timer's default activity.
 
 =====  ==========  ========  ========  ===================================
 Level  Power       VDD       VSS       Worst point

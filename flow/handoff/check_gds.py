@@ -174,13 +174,13 @@ def main():
                 continue
             fault(f"the top's cell {name} takes the name of a cell of {block}")
 
-    report(title, names, checked, faults, len(blocks))
+    report(title, names, checked, faults, sorted(blocks))
     return 1 if faults else 0
 
 
-def report(title, names, checked, faults, blocks=0):
+def report(title, names, checked, faults, blocks=()):
     print(f"{title}: {len(names)} structures, {checked} kit cells compared, "
-          f"{blocks} blocks compared")
+          f"hardened blocks compared: {', '.join(blocks) or 'none'}")
     for text in faults[:20]:
         print(f"FAIL  {title}: {text}")
     if len(faults) > 20:
