@@ -113,7 +113,9 @@ File                           Content
 The kit has one set of extraction rules, so one SPEF serves every corner
 and the manifest names it for each. Two more copies would add about
 200 MB to each top and suggest a corner dependence that the extraction
-does not have.
+does not have. A top's SPEF and netlists stop at the slices' pins, so flat
+timing reads the slice's netlist and SPEF once for each of the four copies
+(``u_slice0`` to ``u_slice3``).
 
 The abstract of the slice is the one that the top's flow reads, which
 keeps M6 open over the slice except for its own straps and wires. The

@@ -130,8 +130,9 @@ B0     442 mW      1.84%     2.17%     ``load_slew30498``, ``sram_clock_buffer_1
 =====  ==========  ========  ========  ===================================
 
 These are estimates. The slice's 101 mW stands against 46 mW at the
-workload (R31c), so every figure is high, and the slice's 1% share and the
-top's 2% share are judged by sign-off alone.
+workload with its SRAMs at their stated power (R31c) and 114.9 mW in
+sign-off's own figure, so these drops match neither, and the slice's 1%
+share and the top's 2% share are judged by sign-off alone.
 
 Not checked
 ===========
