@@ -31,6 +31,7 @@ package hda_bench_pkg;
     longint    address_edge;
     longint    data_edge;
     longint    response_edge;
+    longint    fills_seen;
 
     function new(bit is_write, int op_address, bit [31:0] op_data, bit [3:0] op_strobe);
       write         = is_write;
@@ -50,6 +51,7 @@ package hda_bench_pkg;
       address_edge  = -1;
       data_edge     = -1;
       response_edge = -1;
+      fills_seen    = -1;
     endfunction
 
     function bit started();

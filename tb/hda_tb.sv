@@ -209,6 +209,7 @@ module hda_tb;
   int               hr_run;
   int               axil_ready_percent;
   bit               axil_jitter;
+  longint unsigned  idle_state;
 
   // Scoreboards
   hda_fill          rq_pending  [UNDERLYINGS][$];
@@ -287,6 +288,17 @@ module hda_tb;
     random_state = random_state ^ (random_state << 25);
     random_state = random_state ^ (random_state >> 27);
     product = random_state * 64'h2545_F491_4F6C_DD1D;
+    return product[63:32];
+  endfunction
+
+  // Payload on a channel whose valid is low. It has its own stream, so that
+  // the rest of the run draws the same numbers with it or without it.
+  function automatic int unsigned idle_noise32();
+    longint unsigned product;
+    idle_state = idle_state ^ (idle_state >> 12);
+    idle_state = idle_state ^ (idle_state << 25);
+    idle_state = idle_state ^ (idle_state >> 27);
+    product = idle_state * 64'h2545_F491_4F6C_DD1D;
     return product[63:32];
   endfunction
 
@@ -1124,6 +1136,7 @@ module hda_tb;
         end
         read_op.read_data     = s_axil_rdata;
         read_op.response_edge = at_edge;
+        read_op.fills_seen    = accepted_total;
         read_op.done          = 1'b1;
         read_op               = null;
       end
@@ -1292,6 +1305,21 @@ module hda_tb;
     endcase
   endfunction
 
+  // An address or data word means nothing while its valid is low, so the
+  // bench changes it then. A slave must have taken it on the handshake.
+  function automatic void scramble_idle_axil();
+    if (!s_axil_awvalid) begin
+      s_axil_awaddr = 16'(idle_noise32());
+    end
+    if (!s_axil_wvalid) begin
+      s_axil_wdata = idle_noise32();
+      s_axil_wstrb = 4'(idle_noise32());
+    end
+    if (!s_axil_arvalid) begin
+      s_axil_araddr = 16'(idle_noise32());
+    end
+  endfunction
+
   function automatic void drive_axil();
     if (!s_axil_aresetn) begin
       s_axil_awvalid = 1'b0;
@@ -1299,6 +1327,7 @@ module hda_tb;
       s_axil_bready  = 1'b0;
       s_axil_arvalid = 1'b0;
       s_axil_rready  = 1'b0;
+      scramble_idle_axil();
       return;
     end
 
@@ -1343,6 +1372,7 @@ module hda_tb;
       end
     end
     s_axil_rready = chance(axil_ready_percent);
+    scramble_idle_axil();
   endfunction
 
   function automatic void drive();
@@ -2061,7 +2091,27 @@ module hda_tb;
     // Run backpressure: stalls, credits and live commits (DR-8)
     // =========================================================================
 
+    // A read of FILLS under traffic returns a count that has been reached by
+    // its response, and no read returns less than the one before it.
+    task automatic check_counter_reads(hda_axil_op reads [$]);
+      bit [31:0] previous;
+      previous = '0;
+      foreach (reads[k]) begin
+        axil_wait(reads[k]);
+        if (reads[k].dropped) begin
+          error("FILLS read dropped without a reset");
+        end else if (longint'(reads[k].read_data) > reads[k].fills_seen) begin
+          error($sformatf("FILLS reads %0d, only %0d fills accepted by its response",
+                          reads[k].read_data, reads[k].fills_seen));
+        end else if (reads[k].read_data < previous) begin
+          error($sformatf("FILLS reads %0d after %0d", reads[k].read_data, previous));
+        end
+        previous = reads[k].read_data;
+      end
+    endtask
+
     task automatic test_backpressure();
+      hda_axil_op counter_reads [$];
       int     every [$];
       int     phase_cycles;
       longint count;
@@ -2115,16 +2165,21 @@ module hda_tb;
       hr_mode = 1;
       tick(100);
 
-      // bursts on both
+      // bursts on both, with FILLS read while it counts
       rq_mode = 4;
       hr_mode = 4;
       axil_ready_percent = 60;
       axil_jitter        = 1'b1;
+      counter_reads.delete();
       for (int k = 0; k < 4; k++) begin
+        for (int r = 0; r < 6; r++) begin
+          counter_reads.push_back(axil_post(1'b0, ADDR_FILLS));
+        end
         tick(phase_cycles / 4);
         u = every[random_range(0, 31)];
         set_param_live(u, random_param(0, 1500));
       end
+      check_counter_reads(counter_reads);
       axil_ready_percent = 100;
       drain();
 
@@ -3076,6 +3131,10 @@ module hda_tb;
     end
     if (random_state == 0) begin
       random_state = 1;
+    end
+    idle_state = random_state ^ 64'hD1B5_4A32_D192_ED03;
+    if (idle_state == 0) begin
+      idle_state = 1;
     end
     model = new(window_size);
     $display("NOTE test %s seed %0d window %0d period %0.3f ns", test_name, seed, window_size, period_ns);
