@@ -27,7 +27,8 @@ MACRO_MODELS      = $(sort $(wildcard sim/macros/*.v))
         scan-shift-bad-short scan-shift-bad-long scan-shift-bad-cut scan-shift-bad-inverted \
         scan-shift-bad-no-report scan-shift-bad-empty-report scan-shift-bad-unparsed-report \
         four-state four-state-top four-state-slice four-state-netlist four-state-bad \
-        four-state-bad-requote-pointer four-state-bad-slice-valid
+        four-state-bad-requote-pointer four-state-bad-slice-valid \
+        bench-bad bench-bad-axil-address-gate bench-bad-axil-data-gate bench-bad-axil-read-data-gate
 
 # ----------------------------------------------------------------------------
 # Scan shift through every chain
@@ -218,3 +219,45 @@ four-state-bad-requote-pointer: tests/cases/four_state_requote_pointer.patch
 
 four-state-bad-slice-valid: tests/cases/four_state_slice_valid.patch
 	$(call four_state_reject,$@,$<,slice_four_state_tb,$(FOUR_STATE_SLICE_RTL),(req|pos)_valid)
+
+# ----------------------------------------------------------------------------
+# Bench on copies of the RTL with one clock gate held open
+# ----------------------------------------------------------------------------
+# The copy must fail the run with the bench's own verdict line and the
+# expected error, so that a copy that does not build or hangs in the
+# simulator is not counted as rejected.
+BENCH_BAD_DIR = $(SIM_DIR)/bad
+BENCH_BAD_RUN = backpressure
+
+# $(1) run name, $(2) patch, $(3) expected error
+define bench_reject
+	@rm -rf $(BENCH_BAD_DIR)/$(1)
+	@mkdir -p $(BENCH_BAD_DIR)/$(1)
+	@cp -r rtl $(BENCH_BAD_DIR)/$(1)/
+	patch -p1 --no-backup-if-mismatch -d $(BENCH_BAD_DIR)/$(1) < $(2)
+	@start=$$(date +%s); \
+	timeout $(CHECKS_SIM_LIMIT) $(SIM_RUN) $(CHECKS_SIM_FLAGS) \
+	  $(patsubst rtl/%,$(BENCH_BAD_DIR)/$(1)/rtl/%,$(SIM_FILES)) $(addprefix -v ,$(SIM_CELLS)) \
+	  --top hda_tb +test=$(BENCH_BAD_RUN) > $(BENCH_BAD_DIR)/$(1).log 2>&1; \
+	status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	grep -m 4 -E '^BENCH ERROR' $(BENCH_BAD_DIR)/$(1).log; \
+	if [ $$status -ne 124 ] && grep -q '^BENCH FAIL' $(BENCH_BAD_DIR)/$(1).log \
+	   && ! grep -q '^BENCH PASS' $(BENCH_BAD_DIR)/$(1).log \
+	   && grep -qE '^BENCH ERROR edge [0-9]+: $(3)' $(BENCH_BAD_DIR)/$(1).log; then \
+	  echo "PASS  $(1): rejected in $$seconds s"; \
+	else \
+	  echo "FAIL  $(1): not rejected as expected (see $(BENCH_BAD_DIR)/$(1).log)"; exit 1; \
+	fi
+endef
+
+bench-bad: bench-bad-axil-address-gate bench-bad-axil-data-gate bench-bad-axil-read-data-gate
+
+bench-bad-axil-address-gate: tests/cases/mutant_axil_address_gate.patch
+	$(call bench_reject,$@,$<,(request|report) mismatch)
+
+bench-bad-axil-data-gate: tests/cases/mutant_axil_data_gate.patch
+	$(call bench_reject,$@,$<,(request|report) mismatch)
+
+bench-bad-axil-read-data-gate: tests/cases/mutant_axil_read_data_gate.patch
+	$(call bench_reject,$@,$<,s_axil_rvalid or s_axil_rdata changed before the handshake)
