@@ -90,6 +90,7 @@ step bench_b0  signoff_step build/ci/bench_b0.signoff \
 step bench_slice  signoff_step build/ci/bench_slice.signoff \
     signoff run signoff/hda_slice.toml --only lock,design,bench --out build/signoff/bench_slice
 step bench_four_state  make bench-sim
+step bench_rejects_bad make bench-bad
 step four_state        own_step four_state make four-state
 step four_state_rejects_bad make four-state-bad
 step coverage  signoff_step build/ci/coverage.signoff \
