@@ -49,7 +49,7 @@ is named (runs/r15_clock_root_and_port_registers.rst).
 | Top utilization, placed | B0 at most 70% of its rows | A0 48.5%, B0 69.3% | floorplan check, R35c |
 | Router DRC, deck DRC, LVS | none | router: slice 0, A0 0, B0 4 markers left by the routed repair (sign-off routing check passes); deck DRC: slice pass, A0 986 M4 width markers inside the slices' register files (pending, 'tool:'), B0 not run on these layouts; LVS: slice and A0 pass, B0 pass | R34d, R35c |
 | Coverage | 90% of lines and branches | 100% and 100% | R35c sign-off, A0 |
-| Mutants | sign-off bars | 90% (27 of 30), control 95% | R35c sign-off, A0 |
+| Mutants | sign-off bars | 90% (27 of 30), control 95% (19 of 20); four survivors that no port sees in functional mode | R36b sign-off, A0 (runs/r19_mutant_survivors.rst) |
 
 Cell counts at the latest synthesis are 38,446 per slice (planned 72,000).
 The slice is at the largest window (W = 16), so its count stands as
@@ -92,9 +92,11 @@ measured.
   met. The static drop of R35c passes with sign-off's larger figures.
 - Flat timing across the hierarchy misses (signoff/pending, flat_timing,
   last run on the R31 layouts).
-- Mutant survivors with no port-visible effect: clock-gate test enables and
-  an SRAM read enable held on, and the epoch armed flag
-  (runs/r06_mutants.rst, runs/r11_top_repair.rst).
+- Four mutant survivors in A0's draw: the slice's clock gates held open, the
+  Greeks banks' chip enable held on, the epoch armed flag and the AXI4-Lite
+  clock select's scan input. No port sees the first three in any cycle, and
+  the fourth differs only after shift mode, on read data while no read is
+  valid (runs/r19_mutant_survivors.rst).
 - CI routes every level and runs the routed repair; it takes about an hour
   on this machine, against an aim of 30 minutes.
 
@@ -115,6 +117,7 @@ run on a bad input that must fail. Other targets:
 | `make top-a0-final top-b0-final` | Both tops routed to GDS |
 | `make signoff` | Every level to GDS, a whole sign-off run at each level, then the own checks |
 | `make bench-sim` | Every bench run in the four-state simulator |
+| `make bench-bad` | The backpressure run on copies of the RTL with one AXI4-Lite register clock gate held open, each of which must fail |
 | `make scan-shift` | A pattern through every scan chain of every level's last netlist |
 | `make four-state` | No control output unknown after reset, at both levels |
 | `make slvt-share`, `make power-budget`, `make flat-timing` | SLVT share and utilization, power against the plan's budgets, flat timing across the hierarchy |
