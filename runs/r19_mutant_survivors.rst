@@ -4,12 +4,12 @@ R36 Mutant survivors
 
 Sign-off's mutant check of A0 passes its bars with four survivors. These
 runs decide for each of them whether any top-level port can ever see it, in
-any cycle, with any input. Three of the four cannot, and the fourth differs
-only in shift mode, on an output that the AXI4-Lite protocol leaves
-undefined. All four stay survivors. Every clock gate and SRAM enable of the
-design was then held open in turn, which found three more mutants of the
-same kind that a port does see and that the bench missed. The bench now
-catches them.
+any cycle, with any input. In functional mode from a reset none of them
+can. Two of them reach a port only through shift mode, on data outputs
+while their valid is low, which the specification leaves undefined. All
+four stay survivors. Every clock gate and SRAM enable of the design was
+then held open in turn, which found three more mutants of the same kind
+that a port does see and that the bench missed. The bench now catches them.
 
 Runs
 ====
@@ -84,6 +84,13 @@ takes, a slice's request only with ``req_valid``, and the hedge lane's first
 stage register loads only with ``pos_valid``. Every top register is
 therefore the same in every cycle, and so is every port, the counters read
 over AXI4-Lite included.
+
+Shift mode is the exception. There the top's own clock gates are opened by
+``scan_en`` and load the slices' idle ``req_data``, which differs, into the
+requote output entries. The entries have no reset, so after the exit and
+both resets ``rq_tdata`` differs while ``rq_tvalid`` is 0, until each entry
+is written again. AXI4-Stream gives data no meaning while
+valid is low, and the specification states no value for it.
 
 The table below follows one fill F, issued alone at edge 1, through the
 slice. "Same" means that the mutant loads what the original loads.
@@ -178,10 +185,10 @@ the mutant clocks the AXI4-Lite registers on ``s_axil_aclk`` OR
 which are stitched into the netlist after synthesis and are not in the RTL.
 The registers then hold scan data, and the functional ports mean something
 again only after both resets, which is how the bench's reset_min run leaves
-shift mode. A register without reset can still differ after them, so
-``s_axil_rdata`` can differ while ``s_axil_rvalid`` is 0, until the first
-read. The AXI4-Lite protocol gives read data no meaning there. Survivor 30
-stays a survivor.
+shift mode. Registers without reset can still differ after them, so
+``s_axil_rdata`` and the requote and report data can differ while their
+valids are 0, until each is loaded again. The protocols give data no
+meaning there. Survivor 30 stays a survivor.
 
 Every gate and enable held open
 ===============================
@@ -227,6 +234,34 @@ Epoch armed flag (survivor 112)                survives     survives      see su
 AXI4-Lite clock select input (survivor 30)     survives     survives      see survivor 30
 =============================================  ===========  ============  ==========================================================
 
+Port traces
+===========
+
+The arguments were checked against simulation. A copy of the bench, kept
+outside the project because it reaches inside the design, printed every
+output port in every cycle, and a thirteenth run landed the first
+``FILL_EN`` write after a reset in each of 16 cycles around a following
+core reset. In two of them the restart fell in the port reset, the case of
+survivor 112 that the bench's own runs never reach. Each surviving copy of
+the table above was run through all 13 runs and its trace compared with the
+original's.
+
+The traces are the same in every run for every copy but four, and those
+four differ only in the reset_min run, from its shift-mode session (edge
+3139) until the first request after it (edge 3608). The ports open again at
+edge 3499. No data output differs in a cycle in which its valid is high.
+
+=======================================  ===============  ======================================
+Copy                                     Cycles that      Ports
+                                         differ
+=======================================  ===============  ======================================
+Slice, all gates (survivor 24)           460              ``rq_tdata``
+Slice pipeline gates alone               428              ``rq_tdata``
+Both clock select inputs (survivor 30)   466              ``rq_tdata``, ``rq_tkeep``,
+                                                          ``hr_tdata``, ``s_axil_rdata``
+AXI4-Lite read address                   16               ``s_axil_rdata``, in shift mode only
+=======================================  ===============  ======================================
+
 Bench change
 ============
 
@@ -264,7 +299,8 @@ Not checked
 ===========
 
 The arguments above are not proved. Sign-off's own proof left all four
-undecided, and no separate formal run was made. The held-open copies force
+undecided, and no formal run was made. The trace comparison covers only the
+stimulus of the 13 runs. The held-open copies force
 every instance of a site at once, and the sign-off check draws single
 sites, so a single instance was not simulated alone. Shift mode was not
 simulated with ports judged. The coverage check passed on commit 5c34111

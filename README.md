@@ -94,9 +94,9 @@ measured.
   last run on the R31 layouts).
 - Four mutant survivors in A0's draw: the slice's clock gates held open, the
   Greeks banks' chip enable held on, the epoch armed flag and the AXI4-Lite
-  clock select's scan input. No port sees the first three in any cycle, and
-  the fourth differs only after shift mode, on read data while no read is
-  valid (runs/r19_mutant_survivors.rst).
+  clock select's scan input. No port sees any of them in functional mode
+  from a reset. Two reach data outputs only after a shift-mode session,
+  while their valid is low (runs/r19_mutant_survivors.rst).
 - CI routes every level and runs the routed repair; it takes about an hour
   on this machine, against an aim of 30 minutes.
 
