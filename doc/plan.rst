@@ -249,8 +249,8 @@ by one plain channel of at most 12 um, which carries the south pins' routes up
 to the band. The band holds the west ingress and dispatch with the parameter
 SRAMs, the Greeks router and register block in the middle, and the requote
 merge with its output buffer at the east end. In A0 a north strip of 6% of
-the die height lies above the north slices. It keeps its rows but holds no
-fenced logic, so the top logic is placed as in B0. A first fence of the
+the die height lies above the north slices. Its rows are removed before
+placement, so the top logic is placed and clocked as in B0. A first fence of the
 report side of the hedge monitor in the strip (run R18) left 135 um of wire
 across the north slices inside the report select, which missed by 305 ps,
 where the same crossing as an output path to ``hr_tdata`` has the port's
@@ -331,9 +331,101 @@ accumulate loop holds only the adder, the saturation and the forward
 multiplexer. Requote ready reaches only a pointer and two valid bits at the
 east edge.
 
-The clock tree at the top is balanced to the slices' clock pins using the
-latency in their timing views, and ``axil_clk`` is balanced to ``clk`` within
-30 ps. SLVT cells are limited to 28% of cells.
+SLVT cells are limited to 28% of cells. The clock distribution is planned
+by hand at both levels, as described in the next section.
+
+Clock distribution
+==================
+
+Every port budget counts from the mean clock arrival over the port's
+registers, and the timer gives a port path no common-path credit against
+that reference. With the 5% derates each setup and each hold check at a
+port therefore loses about 6.5% of the mean arrival on its own side, about
+13% in all. At a mean arrival of 626 ps at SS the ``rq_tready`` path was
+left a setup and hold window of about 2 ps (run R34d), and the window grows
+by about 0.26 ps for each picosecond that the mean arrival falls. The
+distribution is designed for a mean arrival at the top's registers of at
+most 400 ps at SS, which opens that window to about 60 ps, and the
+registers of both levels are balanced to each other at that mean.
+
+Latency budget
+--------------
+
+The budget at SS is given in the table below, stage by stage from the
+``clk`` pin. The slice figures count from the slice's own pin, as its timing
+view gives them.
+
+=========================================================  ========
+Stage                                                      Budget
+=========================================================  ========
+Pin to the entry buffer beside it                          10 ps
+Entry buffer and trunk up the channel, about 140 um        45 ps
+Root select (AO22 of the clock multiplexer)                40 ps
+Root of the band tree                                      40 ps
+Four halving levels of the band tree                       150 ps
+Leaf driver                                                40 ps
+Clock gate copy, or the buffer standing in for it          40 ps
+Top registers, sum                                         365 ps
+Slice branch from the root select: centre and arm buffers  110 ps
+Slice tree from the slice pin to its registers, mean       200 ps
+Slice registers, sum                                       390 ps
+=========================================================  ========
+
+The side that comes out early is delayed at its head in steps of about
+25 ps, so both levels settle at the later of the two sums.
+
+Top
+---
+
+The three clock pins (``clk``, ``s_axil_aclk``, ``scan_clk``) stand at the
+south edge in front of the channel between the south slices, at the same
+coordinates in A0 and B0. Four short rows at the channel's foot hold the
+first buffer of each clock, a BUFx24 fixed beside its pin. The trunk from
+that buffer runs up the channel on M6 and M7 at double width and spacing to
+the two root selects, which stand at the middle of the band above the
+channel. The selects are taken in SLVT, because the AO22 of the clock
+multiplexer is the weakest cell on the path.
+
+The core select drives two branches. The slice branch is an H of its own: a
+buffer at the centre of the band and one arm buffer in each column, level
+with the centre and midway between the column's two slice clock pins on the
+band-facing edges. The register branch is a binary tree along the band,
+whose root stands at the middle of its sinks' span and which halves the
+span at each of four levels, so that every path from the root has the same
+wire lengths. Below it, leaf drivers (BUFx16f) serve clusters of at most 14
+sinks within 30 um. The sinks are copies of the clock gates, each driving at
+most 20 registers within 20 um, buffers (BUFx6f) in front of the ungated
+registers in the same clusters, and one buffer (BUFx16f) for each SRAM, set
+over an M5 strap. The upper nets of both branches have double width and
+spacing on M6 and M7. The AXI4-Lite tree is built the same way from its own
+select and is then delayed to the core registers' mean arrival.
+
+The slices' mean internal arrival is written beside each slice view (the
+slice's views stage measures it over every register and SRAM clock pin).
+After the tree is built, the top's registers are compared with the slice
+pins' arrival plus that mean, and the earlier side gets a chain of BUFx12 at
+its head. A0's north strip has no rows, so that A0 is placed and clocked as
+B0.
+
+Slice
+-----
+
+The slice's pin stands on the band-facing edge at the middle of the slice.
+Its root buffer stands at the centre of the slice's sinks, and drives about
+nine branch buffers, each serving a region of at most 70 um, which drive
+about 65 leaf drivers. The leaves feed copies of the clock gates and the
+SRAM and ungated-register buffers as at the top. The pin, root and branch
+nets have double width and spacing on M5 and M6. The tree builder had grown
+an H-tree six stages deep with two more stages below each clock gate, for a
+mean arrival of 280 ps at SS (run R34d).
+
+Cost
+----
+
+Copying the clock gates adds their enable's fan-out, which repair buffers.
+The planned trees have more local skew between neighbouring registers than
+the tree builder's, and the shift paths between such neighbours take hold
+buffers (about 4,300 at each top after the tree).
 
 Power
 =====

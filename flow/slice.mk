@@ -102,6 +102,7 @@ $(SLICE_DIR)/hda_slice_%.lib: $(SLICE_DIR)/final.odb flow/slice/views.tcl $(SLIC
 	  $(PNR_RUN) -log $(SLICE_DIR)/views_$*.log flow/slice/views.tcl
 
 $(SLICE_DIR)/hda_slice.lef: $(SLICE_DIR)/hda_slice_$(CORNER_SLOW).lib ;
+$(SLICE_DIR)/hda_slice_%.insertion: $(SLICE_DIR)/hda_slice_%.lib ;
 
 # ----------------------------------------------------------------------------
 # GDS

@@ -568,10 +568,11 @@ proc place_at {inst location} {
 # A clock gate whose registers spread wider than one leaf cluster would need
 # a tree of its own below it, two stages deep. Each gate is copied once for
 # each cluster instead, and each copy stands at its cluster and drives it
-# directly. The copies share the gate's enable and test enable.
-proc split_clock_gates {size span master_name} {
+# directly. The copies share the gate's enable and test enable. Each copy is
+# sized to its cluster, one drive step for every step registers, so that
+# small clusters are not clocked early.
+proc split_clock_gates {size span masters step} {
     set block  [ord::get_db_block]
-    set master [[ord::get_db] findMaster $master_name]
     set gates {}
     foreach inst [$block getInsts] {
         if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -583,6 +584,8 @@ proc split_clock_gates {size span master_name} {
         set output [[$gate findITerm GCLK] getNet]
         set index 0
         foreach group [pin_groups [net_sinks $output] $size $span] {
+            set drive  [expr {min(([llength $group] + $step - 1) / $step, [llength $masters]) - 1}]
+            set master [[ord::get_db] findMaster [lindex $masters $drive]]
             if {$index == 0} {
                 set cell $gate
                 $cell swapMaster $master
@@ -608,7 +611,7 @@ proc split_clock_gates {size span master_name} {
 
 # Registers on the root net itself are grouped behind buffers, which stand in
 # for the clock gates' delay.
-proc buffer_free_registers {net size span master_name} {
+proc buffer_free_registers {net size span master_name prefix} {
     set block  [ord::get_db_block]
     set master [[ord::get_db] findMaster $master_name]
     set pins {}
@@ -622,8 +625,8 @@ proc buffer_free_registers {net size span master_name} {
     }
     set index 0
     foreach group [pin_groups $pins $size $span] {
-        set cell [odb::dbInst_create $block $master clock_free_buffer_$index]
-        set leaf [odb::dbNet_create $block clock_free_$index]
+        set cell [odb::dbInst_create $block $master ${prefix}_buffer_$index]
+        set leaf [odb::dbNet_create $block ${prefix}_$index]
         $leaf setSigType CLOCK
         [$cell findITerm A] connect $net
         [$cell findITerm Y] connect $leaf
@@ -636,12 +639,12 @@ proc buffer_free_registers {net size span master_name} {
     puts "Free registers: [llength $pins] behind $index buffers"
 }
 
-# Each SRAM gets a buffer of its own on the root net, at the level of the
-# clock gates. A buffer at the pin lands at the end of a row beside the macro
+# Each SRAM gets a buffer of its own on the net that it came from, at the
+# level of the clock gates. A buffer at the pin lands at the end of a row beside the macro
 # halo, where the rails may run several microns to the first strap, and its
 # current then drops over 1% of the supply along them, so it is placed over
 # the nearest strap of the given layer.
-proc buffer_sram_clocks {pins net master_name strap_layer} {
+proc buffer_sram_clocks {pins master_name strap_layer} {
     set block  [ord::get_db_block]
     set master [[ord::get_db] findMaster $master_name]
     set sites  [strap_sites $block $master $strap_layer]
@@ -651,6 +654,11 @@ proc buffer_sram_clocks {pins net master_name strap_layer} {
     }
     set index 0
     dict for {name iterms} $by_inst {
+        foreach entry $pins {
+            if {[lindex $entry 0] eq [lindex $iterms 0]} {
+                set net [lindex $entry 1]
+            }
+        }
         set cell [odb::dbInst_create $block $master sram_clock_buffer_$index]
         set leaf [odb::dbNet_create $block sram_clock_$index]
         $leaf setSigType CLOCK
@@ -698,4 +706,184 @@ proc add_tree_level {net size span master_name prefix} {
         incr index
     }
     puts "$prefix: $index drivers over [llength $sinks] sinks"
+}
+
+# ----------------------------------------------------------------------------
+# Planned distribution of the top
+# ----------------------------------------------------------------------------
+# The first buffer of a clock port stands in the given row, on the site
+# nearest its pin. A port buffer that is already the pin's only load is moved
+# and resized.
+proc entry_buffer {port master_name row_name} {
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    set bterm  [$block findBTerm $port]
+    set net    [$bterm getNet]
+    set loads  [net_sinks $net]
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        set cell [[lindex $loads 0] getInst]
+        $cell swapMaster $master
+    } else {
+        set cell  [odb::dbInst_create $block $master clock_entry_$port]
+        set trunk [odb::dbNet_create $block ${port}_entry]
+        foreach load $loads {
+            $load connect $trunk
+        }
+        [$cell findITerm A] connect $net
+        [$cell findITerm Y] connect $trunk
+    }
+    foreach row [$block getRows] {
+        if {[$row getName] eq $row_name} {
+            break
+        }
+    }
+    if {[$row getName] ne $row_name} {
+        error "no row $row_name"
+    }
+    set rbox [$row getBBox]
+    set step [[$row getSite] getWidth]
+    set box  [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax] - [$master getWidth]) / 2}]
+    set x [expr {[$rbox xMin] + round(double($x - [$rbox xMin]) / $step) * $step}]
+    set clear [expr {[ord::microns_to_dbu 1.0] / $step * $step}]
+    set x [expr {max([$rbox xMin] + $clear, min($x, [$rbox xMax] - $clear - [$master getWidth]))}]
+    $cell setOrient [$row getOrient]
+    place_at $cell [list $x [$rbox yMin]]
+    $cell setPlacementStatus FIRM
+    set_dont_touch [get_cells [$cell getName]]
+    return [[$cell findITerm Y] getNet]
+}
+
+# The output net of a cell
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    error "[$inst getName] drives no net"
+}
+
+# A buffer driving the given loads, fed from net, at a location
+proc buffer_loads {net loads master_name name location} {
+    set block [ord::get_db_block]
+    set cell  [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+    set leaf  [odb::dbNet_create $block ${name}_net]
+    $leaf setSigType CLOCK
+    foreach load $loads {
+        $load connect $leaf
+    }
+    [$cell findITerm A] connect $net
+    [$cell findITerm Y] connect $leaf
+    place_at $cell $location
+    return $cell
+}
+
+# The four slice clock pins hang on an H of their own from the root select:
+# one buffer at the centre of the band and one arm buffer between the two
+# slices of each column, level with it.
+proc slice_clock_branch {root_net pins master_name centre_master centre_y} {
+    set block [ord::get_db_block]
+    set columns {}
+    foreach pin $pins {
+        lassign [$pin getAvgXY] found x y
+        dict lappend columns $x $pin
+    }
+    set arms {}
+    set index 0
+    dict for {x column} $columns {
+        set arm [buffer_loads $root_net $column $master_name slice_clock_arm_$index [list $x $centre_y]]
+        lappend arms [$arm findITerm A]
+        incr index
+    }
+    lassign [pin_centroid $arms] x
+    set centre [buffer_loads $root_net $arms $centre_master slice_clock_centre [list $x $centre_y]]
+    return $centre
+}
+
+# A chain of count buffers between net and its given loads, beside the first
+# load. Returns the chain's last net.
+proc delay_loads {net loads master_name count prefix} {
+    lassign [[lindex $loads 0] getAvgXY] found x y
+    for {set index 0} {$index < $count} {incr index} {
+        set cell [buffer_loads $net $loads $master_name ${prefix}_$index [list $x $y]]
+        set loads [list [$cell findITerm A]]
+    }
+}
+
+# Mean arrival at the slow corner over clock pins, by sta pin
+proc mean_pin_arrival {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$total / [llength $pins]}]
+}
+
+# Along the band the sinks' drivers are fed by a binary tree that halves its
+# span at each level, so that every path from the root has the same wire
+# lengths: the root stands at the middle of the sinks' span, each child at
+# the middle of its half, for levels levels. All nodes stand at height y.
+proc band_tree {net levels master_name root_master prefix y} {
+    set sinks [net_sinks $net]
+    set xs {}
+    foreach pin $sinks {
+        lassign [$pin getAvgXY] found x
+        lappend xs $x
+    }
+    set low  [tcl::mathfunc::min {*}$xs]
+    set high [tcl::mathfunc::max {*}$xs]
+    set root [buffer_loads $net $sinks $root_master ${prefix}_root [list [expr {($low + $high) / 2}] $y]]
+    band_split [output_net $root] $low $high $levels $master_name $prefix $y
+}
+
+proc band_split {net low high levels master_name prefix y} {
+    if {$levels == 0} {
+        return
+    }
+    set middle [expr {($low + $high) / 2}]
+    foreach side {0 1} from [list $low $middle] to [list $middle $high] {
+        set loads {}
+        foreach pin [net_sinks $net] {
+            lassign [$pin getAvgXY] found x
+            if {[string match ${prefix}_* [[$pin getInst] getName]]} {
+                continue
+            }
+            if {($side == 0 && $x < $middle) || ($side == 1 && $x >= $middle)} {
+                lappend loads $pin
+            }
+        }
+        if {![llength $loads]} {
+            continue
+        }
+        set name ${prefix}_${levels}_[expr {($from + $to) / 2}]
+        set cell [buffer_loads $net $loads $master_name $name [list [expr {($from + $to) / 2}] $y]]
+        band_split [output_net $cell] $from $to [expr {$levels - 1}] $master_name $prefix $y
+    }
+}
+
+# A cell fixed on the row site nearest a location, ahead of legalization
+proc place_on_site {inst x y} {
+    set block [ord::get_db_block]
+    set best ""
+    set best_distance 1e18
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {$x < [$box xMin] || $x > [$box xMax] - [[$inst getMaster] getWidth]} {
+            continue
+        }
+        set distance [expr {abs([$box yMin] - $y)}]
+        if {$distance < $best_distance} {
+            set best_distance $distance
+            set best $row
+        }
+    }
+    if {$best eq ""} {
+        error "no row under ([expr {$x / 1000.0}], [expr {$y / 1000.0}]) for [$inst getName]"
+    }
+    set box  [$best getBBox]
+    set step [[$best getSite] getWidth]
+    $inst setOrient [$best getOrient]
+    $inst setLocation [expr {[$box xMin] + round(double($x - [$box xMin]) / $step) * $step}] [$box yMin]
+    $inst setPlacementStatus FIRM
 }

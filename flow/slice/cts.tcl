@@ -20,9 +20,9 @@ set clk   [[$block findBTerm clk] getNet]
 # stages deep, with two more below each gate.
 set sram_pins [sram_clock_pins $block {}]
 
-split_clock_gates     20 20 ICGx4_ASAP7_75t_L
-buffer_free_registers $clk 20 20 BUFx4_ASAP7_75t_L
-buffer_sram_clocks    $sram_pins $clk BUFx12_ASAP7_75t_L M5
+split_clock_gates     20 20 ICGx4_ASAP7_75t_L 20
+buffer_free_registers $clk 20 20 BUFx4_ASAP7_75t_L clock_free
+buffer_sram_clocks    $sram_pins BUFx16f_ASAP7_75t_L M5
 
 # ----------------------------------------------------------------------------
 # Drivers
@@ -32,6 +32,20 @@ add_tree_level $clk 8  70  BUFx24_ASAP7_75t_L  clock_branch
 add_tree_level $clk 16 200 BUFx24_ASAP7_75t_L  clock_root
 detailed_placement
 global_connect
+
+# The pin, root and branch nets run up to 70 um, so they get double width
+# and spacing on the two upper layers.
+create_ndr -name clock_trunk -width {M5:M6 *2} -spacing {M5:M6 *2}
+set trunks [list clk]
+foreach net [$block getNets] {
+    if {[regexp {^clock_(root|branch)_net_} [$net getName]]} {
+        lappend trunks [$net getName]
+    }
+}
+foreach name $trunks {
+    assign_ndr -ndr clock_trunk -net $name
+}
+set_net_routing -layers M5-M6 [get_nets $trunks]
 
 # ----------------------------------------------------------------------------
 # Repair after the tree

@@ -42,6 +42,27 @@ set_propagated_clock [all_clocks]
 write_timing_model -library_name hda_slice_$corner -cell_name hda_slice $views/hda_slice_$corner.lib
 
 # ----------------------------------------------------------------------------
+# Insertion delay
+# ----------------------------------------------------------------------------
+# The view gives the top only the earliest and latest register, so the mean
+# arrival over the registers and SRAM clock pins is written beside it. The
+# top balances its own registers against that mean.
+set arrivals {}
+foreach pin [all_registers -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF"} {
+        error "no clock arrival at [get_full_name $pin]"
+    }
+    lappend arrivals $arrival
+}
+set count [llength $arrivals]
+set mean  [expr {[tcl::mathop::+ {*}$arrivals] / $count}]
+set insertion [open $views/hda_slice_$corner.insertion w]
+puts $insertion [format "sinks %d\nmin %.1f\nmean %.1f\nmax %.1f" $count \
+    [tcl::mathfunc::min {*}$arrivals] $mean [tcl::mathfunc::max {*}$arrivals]]
+close $insertion
+
+# ----------------------------------------------------------------------------
 # Abstract
 # ----------------------------------------------------------------------------
 # The abstract is written once, with the slow view. Every layer but M6 is

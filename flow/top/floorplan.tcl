@@ -183,6 +183,34 @@ tapcell -tapcell_master $tap_cell -endcap_master $tap_cell \
   -row_min_width $row_min_width
 
 # ----------------------------------------------------------------------------
+# Clock entry rows
+# ----------------------------------------------------------------------------
+# The clock pins face the channel at the south edge. A few short rows at the
+# channel's foot let each clock's first buffer stand beside its pin, and the
+# wire up the channel is then driven by that buffer, not by the pin. Each row
+# gets a tap at both ends.
+set site_obj  [[lindex [$block getRows] 0] getSite]
+set site_w    [um [$site_obj getWidth]]
+set site_h    [um [$site_obj getHeight]]
+set entry_lo  [expr {ceil(($margin + $slice_w + $row_halo) / $site_w) * $site_w}]
+set entry_hi  [expr {$margin + $slice_w + $channel - $row_halo}]
+set entry_sites [expr {int(floor(($entry_hi - $entry_lo) / $site_w + 1e-6))}]
+set tap_master  [[ord::get_db] findMaster $tap_cell]
+for {set row 0} {$row < $entry_rows} {incr row} {
+  set orient [expr {$row % 2 ? "MX" : "R0"}]
+  set y [ord::microns_to_dbu [expr {$row * $site_h}]]
+  odb::dbRow_create $block clock_entry_row_$row $site_obj [ord::microns_to_dbu $entry_lo] $y \
+    $orient HORIZONTAL $entry_sites [$site_obj getWidth]
+  foreach end {west east} {
+    set tap [odb::dbInst_create $block $tap_master clock_entry_tap_${row}_$end]
+    set x [expr {$end eq "west" ? $entry_lo : $entry_lo + ($entry_sites * $site_w) - [um [$tap_master getWidth]]}]
+    $tap setOrient [expr {$end eq "west" ? $orient : ($row % 2 ? "R180" : "MY")}]
+    $tap setLocation [ord::microns_to_dbu $x] $y
+    $tap setPlacementStatus FIRM
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Record
 # ----------------------------------------------------------------------------
 set report [open $results/floorplan.rpt w]

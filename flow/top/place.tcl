@@ -27,6 +27,38 @@ scan_swap $block [$block findNet scan_en]
 global_connect
 
 # ----------------------------------------------------------------------------
+# Clock entry
+# ----------------------------------------------------------------------------
+source flow/common/clock.tcl
+foreach port {clk s_axil_aclk scan_clk} row {0 1 2} {
+  entry_buffer $port BUFx24_ASAP7_75t_L clock_entry_row_$row
+}
+
+# ----------------------------------------------------------------------------
+# North strip
+# ----------------------------------------------------------------------------
+# A0's strip above the north slices loses its rows and taps here, so that A0
+# is placed as B0. Report registers that the placer had put there, beside the
+# north pins, were clocked and fed across 150 um from the band.
+set slice_top 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $slice_cell} {
+    set slice_top [expr {max($slice_top, [[$inst getBBox] yMax])}]
+  }
+}
+set die [$block getDieArea]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $tap_cell && [lindex [$inst getLocation] 1] >= $slice_top} {
+    odb::dbInst_destroy $inst
+  }
+}
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMin] >= $slice_top} {
+    odb::dbRow_destroy $row
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 global_placement -timing_driven -density $place_density \

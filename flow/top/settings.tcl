@@ -65,6 +65,7 @@ set site            asap7sc7p5t
 set tap_cell        TAPCELL_ASAP7_75t_[setting TOP_PRIMARY_VT R]
 set tap_distance    25
 set row_min_width   14.0
+set entry_rows      4
 
 # ----------------------------------------------------------------------------
 # Power grid
@@ -151,30 +152,18 @@ proc corner_libs {corner slice_view} {
   return $files
 }
 
-# The slice view's own clock tree, as its mean maximum insertion, by which
-# the top's tree will clock the slice pins ahead of the top's registers
+# Mean clock arrival over the slice's registers and SRAM clock pins behind
+# its pin, written beside its timing view. The top's registers are balanced
+# against it.
 proc slice_insertion {view} {
-  set total 0.0
-  set count 0
-  set source [open $view]
-  set inside 0
-  while {[gets $source line] >= 0} {
-    if {[string match "*timing_type : max_clock_tree_path*" $line]} {
-      set inside 1
-    } elseif {$inside && [regexp {values\("([^"]*)"\)} $line -> numbers]} {
-      foreach number [split $numbers ","] {
-        set total [expr {$total + $number}]
-        incr count
-      }
-    } elseif {$inside && [string match "*timing_type*" $line]} {
-      set inside 0
-    }
-  }
+  set path [file rootname $view].insertion
+  set source [open $path]
+  set figures [read $source]
   close $source
-  if {$count == 0} {
-    error "no max_clock_tree_path in $view"
+  if {![regexp -line {^mean ([0-9.]+)$} $figures -> mean]} {
+    error "no mean insertion in $path"
   }
-  return [expr {$total / $count}]
+  return $mean
 }
 
 # Stages from the clock tree on repair hold at the fast corner too
