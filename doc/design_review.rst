@@ -8,7 +8,9 @@ The implementation plan was reviewed against the requirements before design
 work began, by working concrete cases through it: area and pin counts against
 the floorplan, timing budgets across boundaries and corners, the clock and
 power plans, and the design's own hazards. A second review of the plan found
-four more cases (R2-1 to R2-4). Each finding is listed with its failing case,
+four more cases (R2-1 to R2-4), and a review of the clock distribution
+plan, made from the requirements and the plan alone, five more (R3-1 to
+R3-5). Each finding is listed with its failing case,
 its severity, the fix taken or the reason for none, and the test or run that
 covers it. Bench runs are named by their ``+test`` argument in tb/hda_tb.sv.
 
@@ -173,6 +175,63 @@ The findings and their dispositions are listed in the table below.
        36 mW at the top, and the slice's workload power checked against its
        share before its layout is frozen.
      - The power runs at each level, against these shares.
+   * - R3-1
+     - The slice rows of the latency budget add to 405 ps, not 390 ps, so the
+       top's 365 ps needs 40 ps at its head. In 25 ps steps it lands 15 ps
+       before the slice registers or 10 ps after them. At 15 ps a
+       top-to-slice hold check keeps 4 ps of the top's derated
+       clock-to-output before the hold time. The trunk is about 159 um, not
+       140 um.
+     - Moderate
+     - The plan's sums and trunk length are corrected. The balance stays in
+       25 ps steps: after routing, the top's registers arrive at 410 ps (A0)
+       and 404 ps (B0) and the slice registers at 396 ps and 394 ps (slice
+       pin plus the slice's mean insertion), all at SS.
+     - Run R37: clock arrivals by the router's extraction, and sign-off's
+       hold checks at SS and FF in both modes.
+   * - R3-2
+     - ``clk`` and ``axil_clk`` share no clock path below the pins. A bit
+       passed between the register block and the core sees the 50 ps
+       source tolerance, the 30 ps balance, the derates of both trees and
+       the uncertainty, about 128 ps, and needs about 70 ps of hold delay.
+       The plan counted none of these buffers.
+     - Moderate
+     - Not taken: clocking the register block from ``clk`` would change the
+       frozen RTL and the AXI4-Lite clocking of the interface. Hold repair
+       pads these paths, and the plan's cost now counts them.
+     - Run R37: sign-off's hold checks at SS and FF in both modes.
+   * - R3-3
+     - In ``shift`` a top chain stitched by location steps between core and
+       AXI4-Lite registers, which share only the scan clock's pin and
+       trunk. Such a step sees about 73 ps of skew and derate against about
+       57 ps of clock-to-output, and fails hold by about 16 ps.
+     - Minor
+     - The shift-mode repair stage pads these steps on the routed top. The
+       chains are not reordered.
+     - Run R37: sign-off's hold check in shift mode.
+   * - R3-4
+     - The band tree matches wire lengths down to its 16 taps, but the taps'
+       loads differ (the requote queues at the east end take many copies),
+       a gate split into 20, 20 and 5 registers clocks its small copy early,
+       and an SRAM buffer with one pin is faster than a full copy. Nothing
+       balances these stages, and the ``rq_tready`` registers sit at the
+       east end.
+     - Moderate
+     - Partly taken. The ``rq_tready`` registers are moved to leaves of
+       their own at the mean arrival. Copies sized to their clusters were
+       tried in the slice and did not narrow its spread (51 ps against
+       44 ps), so the copies keep one size. Balancing by load below the taps
+       is not done and is listed as open.
+     - Run R37: clock spread per level and sign-off's port skew check.
+   * - R3-5
+     - The window's growth of 0.26 ps a picosecond rested on a 6.5% share
+       a side that the plan did not derive, and on a 13% that reads as the
+       sum of both checks.
+     - Minor
+     - The plan now states the measured early-to-late difference (13% of
+       the mean for each check, run R34d) and that the window is bounded by
+       one setup and one hold check.
+     - Run R37: the ``rq_tready`` window measured on the new trees.
 
 Cases that held
 ===============

@@ -1,6 +1,6 @@
-=========================================
+==========================================
 Cofferdam-HDA implementation specification
-=========================================
+==========================================
 
 .. sectnum::
 
@@ -162,18 +162,18 @@ Interfaces and budgets
 Port budgets count from the mean clock arrival at the registers. The
 specification's budgets and the project's own are listed below.
 
-=======================  ========  =======  =================================================
-Ports                    Input     Output   Source
-=======================  ========  =======  =================================================
-``fill*_tvalid/tdata``   288 ps             Specification
-``fill*_tready``                   288 ps   Own: the gateway samples it as it drives data
-``rq_tvalid/tdata/tkeep``          416 ps   Specification
-``rq_tready``            416 ps             Specification
-``gw_*``                 320 ps    320 ps   Specification
-``s_axil_*``             640 ps    640 ps   Specification, on ``axil_clk``
-``hr_tvalid/tdata``                256 ps   Specification
-``hr_tready``            256 ps             Own: the same distance as the report data
-=======================  ========  =======  =================================================
+==========================  ========  =======  =================================================
+Ports                       Input     Output   Source
+==========================  ========  =======  =================================================
+``fill*_tvalid/tdata``      288 ps             Specification
+``fill*_tready``                      288 ps   Own: the gateway samples it as it drives data
+``rq_tvalid/tdata/tkeep``             416 ps   Specification
+``rq_tready``               416 ps             Specification
+``gw_*``                    320 ps    320 ps   Specification
+``s_axil_*``                640 ps    640 ps   Specification, on ``axil_clk``
+``hr_tvalid/tdata``                   256 ps   Specification
+``hr_tready``               256 ps             Own: the same distance as the report data
+==========================  ========  =======  =================================================
 
 In shift mode every port has 2 ns of the 10 ns scan period each way, and in
 functional mode the scan data pins keep the south edge's 320 ps.
@@ -212,8 +212,8 @@ Use                             Macro                Size (um)        Per slice 
 Greeks                          fakeram_256x128      16.72 x 84.0     4                 16
 Intensity                       fakeregfile_128x64   8.36 x 33.6      4                 16
 Net delta and net gamma         fakeregfile_32x46    6.08 x 16.8      2                 8
-Last reported net delta         fakeregfile_32x46    6.08 x 16.8                4      4
-Parameters                      fakeram7_128x64      16.72 x 21.6               2      2
+Last reported net delta         fakeregfile_32x46    6.08 x 16.8                 4      4
+Parameters                      fakeram7_128x64      16.72 x 21.6                2      2
 ==============================  ===================  ===============  =========  =====  =====
 
 All macros have their pins on the left edge on M4 and block M1 to M4. Their
@@ -339,14 +339,18 @@ Clock distribution
 
 Every port budget counts from the mean clock arrival over the port's
 registers, and the timer gives a port path no common-path credit against
-that reference. With the 5% derates each setup and each hold check at a
-port therefore loses about 6.5% of the mean arrival on its own side, about
-13% in all. At a mean arrival of 626 ps at SS the ``rq_tready`` path was
-left a setup and hold window of about 2 ps (run R34d), and the window grows
-by about 0.26 ps for each picosecond that the mean arrival falls. The
-distribution is designed for a mean arrival at the top's registers of at
-most 400 ps at SS, which opens that window to about 60 ps, and the
-registers of both levels are balanced to each other at that mean.
+that reference. A setup check at a port therefore loses the difference
+between the reference's late and the capture register's early arrival, and
+a hold check the difference between the capture's late and the reference's
+early arrival. With the 5% derates and the spread of the registers, each
+difference was measured at about 13% of the mean arrival (82 ps at 626 ps
+at SS, run R34d), where the ``rq_tready`` path was left a setup and hold
+window of about 2 ps. The window is bounded by one setup and one hold
+check, so it grows by about 0.26 ps for each picosecond that the mean
+arrival falls. The distribution is designed for a mean arrival at the
+registers of both levels of about 400 ps at SS, which opens that window to
+about 60 ps, and the registers of both levels are balanced to each other
+at that mean.
 
 Latency budget
 --------------
@@ -359,7 +363,7 @@ view gives them.
 Stage                                                      Budget
 =========================================================  ========
 Pin to the entry buffer beside it                          10 ps
-Entry buffer and trunk up the channel, about 140 um        45 ps
+Entry buffer and trunk up the channel, about 160 um        45 ps
 Root select (AO22 of the clock multiplexer)                40 ps
 Root of the band tree                                      40 ps
 Four halving levels of the band tree                       150 ps
@@ -368,11 +372,12 @@ Clock gate copy, or the buffer standing in for it          40 ps
 Top registers, sum                                         365 ps
 Slice branch from the root select: centre and arm buffers  110 ps
 Slice tree from the slice pin to its registers, mean       200 ps
-Slice registers, sum                                       390 ps
+Slice registers, sum                                       405 ps
 =========================================================  ========
 
 The side that comes out early is delayed at its head in steps of about
-25 ps, so both levels settle at the later of the two sums.
+25 ps, so both levels settle at the later of the two sums, within half a
+step of each other.
 
 Top
 ---
@@ -424,8 +429,9 @@ Cost
 
 Copying the clock gates adds their enable's fan-out, which repair buffers.
 The planned trees have more local skew between neighbouring registers than
-the tree builder's, and the shift paths between such neighbours take hold
-buffers (about 4,300 at each top after the tree).
+the tree builder's, and the shift paths between such neighbours, and the
+paths between the core and AXI4-Lite trees, which share no clock path below
+the pins, take hold buffers (about 4,300 at each top after the tree).
 
 Power
 =====
