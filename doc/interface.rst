@@ -44,20 +44,20 @@ reset and one complete AXI4-Lite handshake in either direction.
 
 The effect of each reset is listed in the table below.
 
-=========================  ===========================================================  ===========================================================
-State                      ``rst_n`` low (core reset)                                   ``s_axil_aresetn`` low (AXI4-Lite reset)
-=========================  ===========================================================  ===========================================================
-Core pipelines, queues     Emptied. Fills and requests in flight are lost.             Unaffected. Accepted fills complete.
-SRAM contents              Cleared by the clear walk after the reset ends.              Unaffected.
-Intensity                  All rows read as zero (row flags reset).                    Unaffected.
-Counters, sequence numbers Reset to zero (FILLS, REQUOTES, REPORTS, GREEKS too).        Unaffected.
-``STATUS.SATURATED``       Unaffected.                                                  Cleared.
-``CTRL.FILL_EN``           Cleared, and held clear until software sets it again.        Cleared.
-Other registers            Unaffected.                                                  Reset to their reset values.
-Parameter staging          Unaffected.                                                  Cleared to zero.
-AXI4-Lite port             Not ready until the clear walk has ended.                    Not ready, and an outstanding transaction is dropped.
-Fill and Greeks ports      Not ready until the clear walk has ended.                    Fill ports not ready (FILL_EN is clear). Greeks port unaffected.
-=========================  ===========================================================  ===========================================================
+==========================  =====================================================  ================================================================
+State                       ``rst_n`` low (core reset)                             ``s_axil_aresetn`` low (AXI4-Lite reset)
+==========================  =====================================================  ================================================================
+Core pipelines, queues      Emptied. Fills and requests in flight are lost.        Unaffected. Accepted fills complete.
+SRAM contents               Cleared by the clear walk after the reset ends.        Unaffected.
+Intensity                   All rows read as zero (row flags reset).               Unaffected.
+Counters, sequence numbers  Reset to zero (FILLS, REQUOTES, REPORTS, GREEKS too).  Unaffected.
+``STATUS.SATURATED``        Unaffected.                                            Cleared.
+``CTRL.FILL_EN``            Cleared, and held clear until software sets it again.  Cleared.
+Other registers             Unaffected.                                            Reset to their reset values.
+Parameter staging           Unaffected.                                            Cleared to zero.
+AXI4-Lite port              Not ready until the clear walk has ended.              Not ready, and an outstanding transaction is dropped.
+Fill and Greeks ports       Not ready until the clear walk has ended.              Fill ports not ready (FILL_EN is clear). Greeks port unaffected.
+==========================  =====================================================  ================================================================
 
 Every port is not ready from the 8th core cycle after ``rst_n`` falls at the
 pin, and the AXI4-Lite port and the fill ports from the 12th core cycle after
@@ -108,10 +108,10 @@ South     ``gw_valid``                      in     clk        input 320
 South     ``gw_ready``                      out    clk        output 320
 South     ``gw_data[143:0]``                in     clk        input 320
 South     ``s_axil_*``                      both   axil_clk   640 each way
-South     ``clk``, ``s_axil_aclk``          in               clocks
-South     ``rst_n``, ``s_axil_aresetn``     in               asynchronous resets
-South     ``scan_clk``                      in               scan shift clock
-South     ``scan_mode``, ``scan_en``        in               static in each mode
+South     ``clk``, ``s_axil_aclk``          in                clocks
+South     ``rst_n``, ``s_axil_aresetn``     in                asynchronous resets
+South     ``scan_clk``                      in                scan shift clock
+South     ``scan_mode``, ``scan_en``        in                static in each mode
 South     ``scan_in[9:0]``                  in     scan_clk   input 2000 (shift mode)
 South     ``scan_out[9:0]``                 out    scan_clk   output 2000 (shift mode)
 North     ``hr_tvalid``                     out    clk        output 256
@@ -308,7 +308,7 @@ Width multipliers and actions
 -----------------------------
 
 For every window series s, with delta d(s), gamma g(s) and intensity v(s)
-after the fill, and with the parameter word of the fill's underlying:
+after the fill, and with the parameter word of the fill's underlying::
 
     heat(s)  = |g(s)| * v(s)
     tilt(s)  = |d(s)| if d(s) and D are both non-zero and of one sign, else 0
@@ -322,7 +322,7 @@ Hedge reports
 -------------
 
 Let R be the last reported net delta of the fill's underlying (zero after the
-clear walk). After each fill, if |D - R| >= threshold * 2^15, the block sends a
+clear walk). After each fill, if ``|D - R| >= threshold * 2^15``, the block sends a
 report of the underlying with D and G, and R becomes D. The comparison is
 exact, on 47 bits. A threshold of 0 reports every fill.
 
