@@ -59,6 +59,7 @@ include tools/equivalence.mk
 include checks/checks.mk
 
 .PHONY: top-synth synth place bench mutants early floorplan-check floorplan-check-bad ci signoff clean
+.PHONY: pin-map pin-map-bad
 
 # ----------------------------------------------------------------------------
 # Flow
@@ -96,6 +97,27 @@ floorplan-check-bad: build/flow/top/a0/4_place.def
 	tclsh tests/cases/moved_pin.tcl $< build/flow/top/a0/moved_pin.def
 	! CHECK_LEVEL=top_a0 CHECK_DEF=build/flow/top/a0/moved_pin.def \
 	  openroad -exit -no_splash flow/check_floorplan.tcl
+
+# ----------------------------------------------------------------------------
+# Pin map of both revisions
+# ----------------------------------------------------------------------------
+# It reads the routed DEF as it stands in build/ and never starts the flow.
+PIN_MAP_A0_DEF ?= build/flow/top/a0/final.def
+PIN_MAP_B0_DEF ?= build/flow/top/b0/final.def
+
+pin-map:
+	python3 doc/tools/pin_map.py --revision A0 $(PIN_MAP_A0_DEF) \
+	  --revision B0 $(PIN_MAP_B0_DEF) --out doc/pin_map.rst
+
+# The map must refuse a die with one pin off every edge
+pin-map-bad:
+	@mkdir -p build/checks
+	@if python3 doc/tools/pin_map.py --revision B0 tests/cases/pin_map_inside.def \
+	    --out build/checks/pin_map_inside.rst 2> build/checks/pin_map_inside.log; then \
+	  echo "pin map: FAIL, a pin off every edge was accepted"; exit 1; \
+	fi
+	@cat build/checks/pin_map_inside.log
+	@grep -q 'pin rq_tvalid .* touches 0 die edges' build/checks/pin_map_inside.log
 
 # ----------------------------------------------------------------------------
 # Continuous integration and sign-off
