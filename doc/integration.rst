@@ -5,102 +5,271 @@ Integration notes
 .. sectnum::
 
 Cofferdam-HDA is delivered as a hardened top level (``hda_top``) in two
-revisions, A0 and B0, each containing four placed copies of one hardened
-slice (``hda_slice``). This note lists what the chip integration must provide
-and what it receives. Port functions, formats and registers are given in
-doc/interface.rst, and the floorplan and budgets in doc/plan.rst.
+revisions, A0 and B0. Each holds four placed copies of one hardened slice
+(``hda_slice``) around a band of top logic. The behaviour at the ports and
+registers is specified in doc/interface.rst, and the floorplan, clocking and
+budgets are derived in doc/plan.rst.
 
-Clocks and resets
-=================
+Block and revisions
+===================
 
-The integration must provide the clocks and resets below.
+The slices stand as a 2 x 2 array around a horizontal band that carries the
+top logic. The south row is placed R0 and the north row MX, so that the
+slice pins of both rows face the band. The outlines are listed in the table
+below (implementation specification, section RTL freeze).
 
-================  ===================================================================
-Port              Requirement at the pins
-================  ===================================================================
-``clk``           640 ps, the core clock
-``s_axil_aclk``   ``clk`` divided by two, each rising edge within 50 ps of the
-                  coincident ``clk`` rising edge at every corner
-``scan_clk``      10 ns, used only with ``scan_mode`` at 1
-``rst_n``         Low for at least 16 ``clk`` cycles with both clocks running
-``s_axil_aresetn``  Low for at least 8 ``s_axil_aclk`` cycles with both clocks running
-================  ===================================================================
+=========  ===================  ===========  ================================================
+Layout     Outline (um)         Area (um2)   Content
+=========  ===================  ===========  ================================================
+A0 top     355.320 x 338.310    120,208.3    Four slices, the band and a north strip
+B0 top     355.320 x 318.060    113,013.1    A0 less the north strip
+Slice      160.488 x 135.000    21,665.9     ``u_slice0`` to ``u_slice3`` in each top
+=========  ===================  ===========  ================================================
 
-Both resets are synchronized inside, so either may be asserted and released
-at any time. The 50 ps tolerance is part of the block's timing: the block's
-sign-off covers a source latency of -50 to +50 ps on ``s_axil_aclk``. An
-outside divider lags its input by 35 to 90 ps across corners, so the divided
-clock must be balanced against ``clk`` by the chip's clock tree.
+B0 is A0 less a north strip of 20.250 um, which is 6% of A0's height in
+whole rows. The strip in A0 has no rows, so the top logic of A0 is placed
+and clocked as in B0. Both revisions are built from the same RTL and contain
+the same slice layout. The die keeps its width, its slice positions and the
+coordinates of every west, east and south pin. The north pins keep their
+order and x offsets on the lowered north edge.
 
-Software bring-up
-=================
+``make revisions-compare`` checks these rules on the final DEF and GDS of
+both revisions, and checks that the slice cell in both GDS files and the
+slice abstract that both were merged with are the slice's own.
 
-After power-up, or after any core reset, software brings the block up in the
-order below.
+Clocks
+======
 
-1. Release both resets. The block runs its clear walk, and no port accepts
-   until it has ended (256 core cycles).
-2. Wait for the AXI4-Lite port to accept, and check that ``STATUS.CLEARING``
-   reads 0.
-3. Write ``EPOCH_LEN`` and ``CTRL.BUMP``.
-4. Write each underlying's parameter word, low half first (``PARAM_LO``), then
-   high half (``PARAM_HI``), which commits it.
-5. Let the pricing engine load the Greeks words.
-6. Set ``CTRL.FILL_EN``. The fill ports open, and the epoch counter starts.
+Clock pins
+----------
 
-A core reset alone clears ``CTRL.FILL_EN``, every SRAM and every counter, so
-the whole sequence must be run again after it. An AXI4-Lite reset alone
-clears the registers and ``CTRL.FILL_EN`` but keeps the tables, so steps 3 and
-6 suffice.
+The integration must provide the clocks listed in the table below. The x
+positions are those of the pin map (section 6) and hold in both revisions.
 
-Physical interface
-==================
+=================  ==========  ========  ===========  ==================================================
+Pin                SDC clock   Period    x (um)       Requirement at the pin
+=================  ==========  ========  ===========  ==================================================
+``clk``            clk         640 ps    172.240      Core clock
+``s_axil_aclk``    axil_clk    1280 ps   172.944      ``clk`` divided by two, within 50 ps (section 2.3)
+``scan_clk``       scan_clk    10 ns     174.416      Used only while ``scan_mode`` is 1
+=================  ==========  ========  ===========  ==================================================
 
-Pins lie on the edges given in doc/interface.rst. West, east and south pins
-have the same coordinates in A0 and B0. North pins keep their order and x
-offsets, on the north edge of each revision's die. Signals route on M1 to M7,
-and M8 and M9 carry the power mesh, which is fed from the package bumps
-(16 um pads, one rail every 50 um, the other rail offset by half a pitch).
-The static drop budget is 2% at the top and 1% inside each slice.
+The three pins are on M7 at the south edge, in front of the channel between
+the two south slices. The first buffer of each clock (a BUFx24) is fixed
+beside its pin, and a trunk runs up the channel on M6 and M7 to the root
+selects at the middle of the band. From the core select, one branch drives
+the four slice clock pins through a buffer at the centre of the band and
+one arm buffer per column, and a binary tree along the band drives the top
+registers. The slices' registers and the top's are balanced to each other
+at their mean arrival (implementation specification, section Clock
+distribution).
 
-Deliverables
+Latency
+-------
+
+The chip must plan each clock pin as a sink whose registers are reached a
+fixed latency after the pin. The mean arrival at the registers at SS, as
+measured by the router's timer on extracted parasitics in run R37 (commit
+195d4bb), is given in the table below. The slice figures are the mean
+arrival at the slice clock pins plus the slice's own mean insertion.
+
+=============================================  ========  ========
+Mean ``clk`` arrival at SS, from the pin       A0 (ps)   B0 (ps)
+=============================================  ========  ========
+Slice clock pins                               203       201
+Slice registers (pin plus 193 ps inside)       396       394
+Top registers                                  410       404
+=============================================  ========  ========
+
+The slice's own mean insertion, from its clock pin to its registers and
+SRAM clock pins, is written beside each slice timing view. The figures of
+run R37 are listed in the table below.
+
+======  ===================================
+Corner  Slice mean insertion (ps), R37
+======  ===================================
+SS      193
+TT      151
+FF      128
+======  ===================================
+
+The arrival at the top's registers and at the slice pins was not measured
+at TT or FF, and the chip must not derive it from the SS figures. It must be
+measured on the R37 layouts before the chip's clock tree is balanced at
+those corners. The only corner dependence measured so far is the slice's,
+whose insertion falls by 22% from SS to TT and by 34% from SS to FF.
+
+The layouts of run R35c, from which the hand-off views of
+runs/r17_handoff_views.rst were made, had a mean arrival of about 626 ps at
+SS. Views made from those layouts must not be combined with the figures
+above.
+
+AXI4-Lite clock
+---------------
+
+``axil_clk`` is divided from the same source as ``clk``. Each of its rising
+edges must reach the ``s_axil_aclk`` pin within 50 ps of the coincident
+``clk`` rising edge at the ``clk`` pin, at every corner. The block's
+sign-off covers a source latency of -50 to +50 ps on ``s_axil_aclk``, so that
+every path between the two clocks is an ordinary single-cycle path of the
+faster clock. Inside the block the AXI4-Lite tree is built from its own
+select and delayed to the core registers' mean arrival, within 30 ps.
+
+An outside divider lags its input by 35 to 90 ps across corners, so the
+divided clock must be balanced against ``clk`` by the chip's clock tree.
+Both pins stand within 1 um of each other, and the tolerance applies at the
+pins, so the block's own latency does not enter it.
+
+Port budgets
 ============
 
-For each revision the hand-off holds the views below.
+Every port budget counts from the mean clock arrival over the registers of
+that port, and the timer gives a port path no common-path credit against
+that reference. The budgets are the delay outside the block, as SDC input
+and output delays, and are listed in the table below (implementation
+specification, section Interfaces and budgets).
 
-=========  ======================================================
-View       Content
-=========  ======================================================
-GDS        Merged layout with the slices and SRAM abstracts
-Netlist    Final Verilog netlist, top and slice
-SPEF       Extracted parasitics at each corner
-LEF        Abstract of the top level
-Liberty    Timing views at the slow, typical and fast corners
-SDC        Constraints of each mode
-Reports    Timing at every corner and mode, IR drop
-=========  ======================================================
+==========================  ========  ========  =================================================
+Ports                       Input     Output    Source
+==========================  ========  ========  =================================================
+``fill*_tvalid/tdata``      288 ps              Specification
+``fill*_tready``                      288 ps    Own, the gateway samples it as it drives data
+``rq_tvalid/tdata/tkeep``             416 ps    Specification
+``rq_tready``               416 ps              Specification
+``gw_*``                    320 ps    320 ps    Specification
+``s_axil_*``                640 ps    640 ps    Specification, on ``axil_clk``
+``hr_tvalid/tdata``                   256 ps    Specification
+``hr_tready``               256 ps              Own, the same distance as the report data
+==========================  ========  ========  =================================================
 
-The two revisions are compared by ``make revisions-compare`` on their final
-DEF and GDS. It fails unless B0's outline, pins and slice placements follow
-A0 as stated above, and the slice cell in both GDS files and the slice
-abstract that both were merged with are the slice's own.
+In shift mode every port has 2 ns of the 10 ns scan period each way, and in
+functional mode the scan data pins keep the south edge's 320 ps. Inputs are
+driven and outputs loaded as stated in doc/interface.rst, section Ports.
+
+The chip must time its side of each port from the same reference edge,
+which lies at the top registers' mean arrival of section 2.2, and must take
+no common-path credit for the clock path that it shares with the block. The early and late spread of the
+block's port registers about that mean is already inside the block's
+share. The sign-off limit on that spread is 32 ps at every port register.
+The hand-off SDC names the register nearest the mean arrival at SS, which
+the port delays refer to (section 7).
+
+Resets, modes and bring-up
+==========================
+
+The integration must provide the resets listed in the table below. Both are
+active low, asserted asynchronously and released through a two-stage
+synchronizer inside the block, so either can be asserted and released at
+any time.
+
+====================  =========================================================
+Pin                   Requirement
+====================  =========================================================
+``rst_n``             Low for at least 16 ``clk`` cycles, both clocks running
+``s_axil_aresetn``    Low for at least 8 ``s_axil_aclk`` cycles, both clocks running
+====================  =========================================================
+
+The effect of each reset alone is given in doc/interface.rst, section Reset
+length and effect. The mode pins are static in each mode, as listed in the
+table below.
+
+==============  =============  ===========  =====================================================
+Mode            ``scan_mode``  ``scan_en``  Operation
+==============  =============  ===========  =====================================================
+``func``        0              0            Functional, on ``clk`` and ``s_axil_aclk``, with
+                                            ``scan_clk`` held low
+``shift``       1              1            Ten chains on ``scan_clk`` (``scan_in[9:0]``), resets
+                                            held inactive, every clock gate open
+==============  =============  ===========  =====================================================
+
+After power-up, or after any core reset, software brings the block up in
+the order below.
+
+1. Release both resets. The block runs its clear walk (256 core cycles),
+   and no port accepts a transfer until the walk has ended.
+2. Wait for the AXI4-Lite port to accept, and check that
+   ``STATUS.CLEARING`` reads 0.
+3. Write ``EPOCH_LEN`` and ``CTRL.BUMP``.
+4. Write the parameter word of each underlying, low half first
+   (``PARAM_LO``), then the high half (``PARAM_HI``), which commits it.
+5. Let the pricing engine load the Greeks words.
+6. Set ``CTRL.FILL_EN``. The fill ports open and the epoch counter starts.
+
+A core reset alone clears ``CTRL.FILL_EN``, every SRAM and every counter,
+so the whole sequence must be run again after it. An AXI4-Lite reset alone
+clears the registers and ``CTRL.FILL_EN`` but keeps the tables, so steps 3
+and 6 suffice.
+
+Power
+=====
+
+The block routes signals on M1 to M7 (the slices on M1 to M6), and M8 and
+M9 carry its power mesh only. The mesh is fed from the package bumps, which
+are 16 um pads. One rail's bumps are placed every 50 um and the other
+rail's bumps are offset by half a pitch. Several M9 straps pass under each
+pad, and the points where they do are the feed points. These are committed
+as ``signoff/hda_top_a0.sources.toml`` and ``signoff/hda_top_b0.sources.toml``
+(written by ``flow/top/sources.tcl``), and the chip's bumps must stand over
+them. The bump plan is fixed for both revisions.
+
+The static drop limit of 3% per rail is shared between the levels, since
+their drops add. The shares and the last measured figures are listed in the
+table below (implementation specification, section Power).
+
+=========  ======  ========================  ==============================
+Level      Share   Last measured             Run
+=========  ======  ========================  ==============================
+Slice      1%      0.87%                     R29, on the same slice layout
+A0 top     2%      VDD 1.83%, VSS 1.85%      R35c
+B0 top     2%      VDD 1.81%, VSS 1.84%      R35c
+=========  ======  ========================  ==============================
+
+The drop is measured by sign-off at the workload, from the feed points
+taken as ideal sources, so every drop in the package and the bumps belongs
+to the chip. The R37 layouts carry a new clock distribution, and their drop
+is measured in the R37 sign-off runs (see runs/runs.rst). At this bump plan
+the 2% share holds to about 2.4 W/mm2, which gives the budget of 300 mW at
+the SS workload for either revision, with at most 66 mW per slice and 36 mW
+at the top.
+
+Pin map
+=======
+
+The signal pins are grouped by interface on the four edges, as listed in
+the table below.
+
+=====  =====  ==============================================  ===========================
+Edge   Layer  Ports                                           B0 against A0
+=====  =====  ==============================================  ===========================
+West   M4     ``fill0_*``, ``fill1_*``                        Same coordinates
+South  M7     ``gw_*``, ``s_axil_*``, clocks, resets, scan    Same coordinates
+East   M4     ``rq_*``                                        Same coordinates
+North  M7     ``hr_*``                                        Same order and x offsets
+=====  =====  ==============================================  ===========================
+
+The groups of pins on each edge, with their counts, layer and span along
+the edge, are listed for both revisions in doc/pin_map.rst. That file is
+generated by ``make pin-map`` (``doc/tools/pin_map.py``) from the routed DEF
+of each revision, and was last generated from the R35c layouts. No pin has
+moved since then. ``make pin-map-bad`` shows the script refusing a die with
+one pin off every edge.
 
 Views
 =====
 
 ``make handoff`` writes the views of each level into its own folder of
-``build/handoff``: ``slice`` for ``hda_slice``, and ``a0`` and ``b0`` for the
-two revisions of ``hda_top``. They are taken from the routed databases as
-they stand in ``build/flow``, and a missing database is built first. Each
-timing session loads the Liberty of one corner only, so that no view or
-report mixes corners. The files of one level are listed in the table below,
-with ``CELL`` standing for the level's cell name.
+``build/handoff``, which is ``slice`` for ``hda_slice``, and ``a0`` and
+``b0`` for the two revisions of ``hda_top``. The views are taken from the
+routed databases as they stand in ``build/flow``, and a missing database is
+built first. Each timing session loads the Liberty of one corner only, so
+that no view or report mixes corners. The files of one level are listed in
+the table below, where ``CELL`` stands for the level's cell name.
 
 =============================  ===============================================================
 File                           Content
 =============================  ===============================================================
-``CELL.gds``                   Merged layout, the slices and kit cells included, with the
-                               SRAMs as empty cells
+``CELL.gds``                   Merged layout with the slices and kit cells, and the SRAMs as
+                               empty cells
 ``CELL.v``                     Final netlist without supply connections
 ``CELL.pg.v``                  Final netlist with ``VDD`` and ``VSS`` connections
 ``CELL.spef``                  Extracted parasitics, valid at SS, TT and FF
@@ -111,47 +280,71 @@ File                           Content
 ``reports/timing_*``           Setup and hold paths and summaries, both modes, SS and FF
 ``reports/ir_VDD.rpt`` (VSS)   Static drop of each rail, with the voltage of every cell pin
                                in ``ir_*.csv``
-``MANIFEST.json``              Commit, clean or not, the database and step behind each
-                               file, its SHA-256, and the figures that are estimates
+``MANIFEST.json``              Commit, clean or not, the database and step behind each file,
+                               its SHA-256, and the figures that are estimates
 =============================  ===============================================================
 
-The kit has one set of extraction rules, so one SPEF serves every corner
-and the manifest names it for each. Two more copies would add about
-200 MB to each top and suggest a corner dependence that the extraction
-does not have. A top's SPEF and netlists stop at the slices' pins, so flat
-timing reads the slice's netlist and SPEF once for each of the four copies
-(``u_slice0`` to ``u_slice3``).
+The kit has one set of extraction rules, so one SPEF serves every corner,
+and the manifest names it for each. A top's SPEF and netlists stop at the
+slice pins, so flat timing reads the slice's netlist and SPEF once for each
+of the four copies.
 
-The abstract of the slice is the one that the top's flow reads, which
-keeps M6 open over the slice except for its own straps and wires. The
+The slice abstract is the one that the top's flow reads, and it keeps M6
+open over the slice except for the slice's own straps and wires. The
 abstract of a top closes every layer from M1 to M9 over the whole die, so
-that nothing of the chip is routed over the block. It carries
+that nothing of the chip is routed over the block, and carries
 ``SYMMETRY X Y``.
 
 The timing views are written from the functional constraints without the
 port driving cell and without the case analysis on the scan controls, so
-one view carries the functional and the scan arcs. The source constraints
-set the port delays against the register nearest the mean clock arrival,
-which a helper of the sign-off tools finds as the constraints are read. The
-hand-off SDC files name that register, as found at SS, and read in any
-timer without the helper.
+one view carries both the functional and the scan arcs. The source
+constraints set the port delays against the register nearest the mean
+clock arrival, which is found as the constraints are read. The hand-off SDC
+files name that register as found at SS, and can be read by any timer.
 
 The timing reports are the router's timer on the extracted parasitics, with
-the slices timed by their timing views. Sign-off times the same layouts
-with its own tools, and its figures stand in the README. Every timing figure
-rests on the typical-only SRAM views, derated by 10%, and is an estimate.
-The static drop takes each SRAM at its stated power, each slice at the
-power of its own hand-off run, and every other cell at the timer's default
-switching activity, which is well above the workload's. The drop figures
-are therefore estimates, and sign-off's drop at the workload is the one
-that is judged.
+the slices timed by their timing views. The static drop in the views takes
+each SRAM at its stated power, each slice at the power of its own hand-off
+run and every other cell at the timer's default activity, which is well
+above the workload's. These figures are estimates, and sign-off's figures
+at the workload (section 5 and the README) are the ones that are judged.
 
-``make handoff-check`` reads the views as the chip integration will. For
-each level and corner the abstract and the timing view are linked into a
-wrapper that instantiates the block, and a timing report is written to
+``make handoff-check`` reads the views as the chip will. For each level and
+corner the abstract and the timing view are linked into a wrapper that
+instantiates the block, and a timing report is written to
 ``build/handoff/checks``. The netlists' ports must equal the abstract's
 pins in name and direction. In the GDS every structure name must be unique,
 every kit cell must equal the kit's own, every cell of the slice must equal
 the slice's GDS, and no cell of a top may take the name of a slice cell.
 ``make handoff-check-bad`` shows each check failing on a damaged copy of
 A0's views.
+
+Open items and estimates
+========================
+
+The design is not signed off. For the live list of misses, with their
+figures and causes, see signoff/pending and README. The items below concern
+the integration.
+
+- Every timing figure that touches an SRAM rests on the kit's typical-only
+  SRAM views (218 ps clock-to-output), which sign-off derates by 10%, and
+  is an estimate.
+- Sign-off's power figure adds each SRAM's stated power to the fake SRAM
+  model's own Liberty power, so its block figure (534.6 mW for A0, R35c) is
+  above the 300 mW budget. With each SRAM at its stated power the block
+  takes 216.7 mW in A0 and 216.8 mW in B0 (``make power-budget``, R31c).
+  Both figures are estimates.
+- The clock arrival at the top was measured at SS only (section 2.2).
+- The last sign-off runs (R35c) miss setup at SS in both tops, hold by
+  0.3 ps in A0 and 4.0 ps in B0, and the 32 ps port register skew at the
+  hedge report and queue registers (47.8 ps in A0, 39.9 ps in B0). B0's run
+  of R35c was partial, and its deck DRC was not run on those layouts.
+- The deck DRC of the tops reports M4 width markers inside the slices'
+  register files, where sign-off reads the SRAMs of the slice GDS without
+  their pins. The slice's own run passes the deck over the same vias.
+- Flat timing across the hierarchy misses (signoff/pending, flat_timing).
+- Sign-off has not been run on the R35c hand-off views. The tops' abstracts
+  were read only by a timer, never by a router, and close M9 over the whole
+  die, supply pins included. The FF timing sessions choose their own
+  reference register, which may differ from the one named in the SDC
+  (runs/r17_handoff_views.rst).
