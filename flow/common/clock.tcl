@@ -565,6 +565,32 @@ proc place_at {inst location} {
     $inst setPlacementStatus PLACED
 }
 
+# A large clock driver draws its current through the rails to the nearest
+# strap, and at the slice's root that alone dropped 1.7% of the supply. Given
+# the sites over one strap layer's straps (strap_sites), a driver stands on
+# the one nearest its location instead.
+proc place_over_strap {inst location sites} {
+    if {![llength $sites]} {
+        place_at $inst $location
+        return
+    }
+    lassign $location px py
+    set half [expr {[[$inst getMaster] getWidth] / 2}]
+    set best ""
+    set best_distance 1e18
+    foreach site $sites {
+        lassign $site x y
+        set distance [expr {abs($x + $half - $px) + abs($y - $py)}]
+        if {$distance < $best_distance} {
+            set best_distance $distance
+            set best $site
+        }
+    }
+    lassign $best x y orient
+    $inst setOrient $orient
+    place_at $inst [list $x $y]
+}
+
 # A clock gate whose registers spread wider than one leaf cluster would need
 # a tree of its own below it, two stages deep. Each gate is copied once for
 # each cluster instead, and each copy stands at its cluster and drives it
@@ -688,10 +714,14 @@ proc buffer_sram_clocks {pins master_name strap_layer} {
 # One level of drivers above the sinks of a net. The sinks are clustered,
 # each cluster gets a buffer at its centroid, and the buffers become the
 # net's sinks.
-proc add_tree_level {net size span master_name prefix} {
+proc add_tree_level {net size span master_name prefix {strap_layer ""}} {
     set block  [ord::get_db_block]
     set master [[ord::get_db] findMaster $master_name]
     set sinks  [net_sinks $net]
+    set sites  {}
+    if {$strap_layer ne ""} {
+        set sites [strap_sites $block $master $strap_layer]
+    }
     set index 0
     foreach group [pin_groups $sinks $size $span] {
         set cell [odb::dbInst_create $block $master ${prefix}_$index]
@@ -702,7 +732,7 @@ proc add_tree_level {net size span master_name prefix} {
         }
         [$cell findITerm Y] connect $leaf
         [$cell findITerm A] connect $net
-        place_at $cell [pin_centroid $group]
+        place_over_strap $cell [pin_centroid $group] $sites
         incr index
     }
     puts "$prefix: $index drivers over [llength $sinks] sinks"
@@ -824,8 +854,12 @@ proc mean_pin_arrival {pins} {
 # span at each level, so that every path from the root has the same wire
 # lengths: the root stands at the middle of the sinks' span, each child at
 # the middle of its half, for levels levels. All nodes stand at height y.
-proc band_tree {net levels master_name root_master prefix y} {
+proc band_tree {net levels master_name root_master prefix y {strap_layer ""}} {
     set sinks [net_sinks $net]
+    set sites {}
+    if {$strap_layer ne ""} {
+        set sites [strap_sites [ord::get_db_block] [[ord::get_db] findMaster $master_name] $strap_layer]
+    }
     set xs {}
     foreach pin $sinks {
         lassign [$pin getAvgXY] found x
@@ -834,10 +868,11 @@ proc band_tree {net levels master_name root_master prefix y} {
     set low  [tcl::mathfunc::min {*}$xs]
     set high [tcl::mathfunc::max {*}$xs]
     set root [buffer_loads $net $sinks $root_master ${prefix}_root [list [expr {($low + $high) / 2}] $y]]
-    band_split [output_net $root] $low $high $levels $master_name $prefix $y
+    place_over_strap $root [list [expr {($low + $high) / 2}] $y] $sites
+    band_split [output_net $root] $low $high $levels $master_name $prefix $y $sites
 }
 
-proc band_split {net low high levels master_name prefix y} {
+proc band_split {net low high levels master_name prefix y sites} {
     if {$levels == 0} {
         return
     }
@@ -858,7 +893,8 @@ proc band_split {net low high levels master_name prefix y} {
         }
         set name ${prefix}_${levels}_[expr {($from + $to) / 2}]
         set cell [buffer_loads $net $loads $master_name $name [list [expr {($from + $to) / 2}] $y]]
-        band_split [output_net $cell] $from $to [expr {$levels - 1}] $master_name $prefix $y
+        place_over_strap $cell [list [expr {($from + $to) / 2}] $y] $sites
+        band_split [output_net $cell] $from $to [expr {$levels - 1}] $master_name $prefix $y $sites
     }
 }
 

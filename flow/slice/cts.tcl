@@ -27,9 +27,9 @@ buffer_sram_clocks    $sram_pins BUFx16f_ASAP7_75t_L M5
 # ----------------------------------------------------------------------------
 # Drivers
 # ----------------------------------------------------------------------------
-add_tree_level $clk 14 30  BUFx16f_ASAP7_75t_L clock_leaf
-add_tree_level $clk 8  70  BUFx24_ASAP7_75t_L  clock_branch
-add_tree_level $clk 16 200 BUFx24_ASAP7_75t_L  clock_root
+add_tree_level $clk 14 30  BUFx16f_ASAP7_75t_L clock_leaf   M5
+add_tree_level $clk 8  70  BUFx24_ASAP7_75t_L  clock_branch M5
+add_tree_level $clk 16 200 BUFx24_ASAP7_75t_L  clock_root   M5
 detailed_placement
 global_connect
 

@@ -83,8 +83,8 @@ split_clock_gates  20 20 ICGx4_ASAP7_75t_L 20
 buffer_sram_clocks $sram_pins BUFx16f_ASAP7_75t_L M5
 foreach root [list $core_root $axil_root] name {core axil} {
   buffer_free_registers $root 20 20 BUFx6f_ASAP7_75t_L ${name}_clock_free
-  add_tree_level $root 14 30  BUFx16f_ASAP7_75t_L ${name}_clock_leaf
-  band_tree $root 4 BUFx24_ASAP7_75t_L BUFx12_ASAP7_75t_L ${name}_clock_band $band_mid_y
+  add_tree_level $root 14 30  BUFx16f_ASAP7_75t_L ${name}_clock_leaf M5
+  band_tree $root 4 BUFx24_ASAP7_75t_L BUFx12_ASAP7_75t_L ${name}_clock_band $band_mid_y M5
 }
 set tree_loads [net_sinks $core_root]
 
