@@ -57,7 +57,7 @@ include tools/checks_sim.mk
 include tools/equivalence.mk
 include checks/checks.mk
 
-.PHONY: top-synth synth place bench mutants early floorplan-check floorplan-check-bad macro-cells-bad ci signoff clean
+.PHONY: top-synth synth place bench mutants early floorplan-check floorplan-check-bad ci signoff clean
 
 # ----------------------------------------------------------------------------
 # Flow
@@ -95,25 +95,6 @@ floorplan-check-bad: build/flow/top/a0/4_place.def
 	tclsh tests/cases/moved_pin.tcl $< build/flow/top/a0/moved_pin.def
 	! CHECK_LEVEL=top_a0 CHECK_DEF=build/flow/top/a0/moved_pin.def \
 	  openroad -exit -no_splash flow/check_floorplan.tcl
-
-# ----------------------------------------------------------------------------
-# SRAM pins in the slice GDS
-# ----------------------------------------------------------------------------
-# The pin script must reject a LEF port that it can't read and a cell that
-# already has layout. The run between them shows that it draws the pins of an
-# empty cell.
-MACRO_CELLS_DIR = build/tests/macro_cells
-macro_cells_run = $(PYTHON_EXE) flow/common/macro_cells.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
-                  --gds $(MACRO_CELLS_DIR)/slice.gds
-
-macro-cells-bad:
-	@mkdir -p $(MACRO_CELLS_DIR)
-	$(PYTHON_EXE) tests/cases/empty_macro_cell.py $(MACRO_CELLS_DIR)/slice.gds
-	! $(macro_cells_run) --lef tests/cases/macro_cells_polygon.lef > $(MACRO_CELLS_DIR)/polygon.log 2>&1
-	grep -q 'unread statement in a PORT of VDD' $(MACRO_CELLS_DIR)/polygon.log
-	$(macro_cells_run) --lef $(KIT_LEF_DIR)/fakeregfile_32x46.lef > $(MACRO_CELLS_DIR)/empty.log 2>&1
-	! $(macro_cells_run) --lef $(KIT_LEF_DIR)/fakeregfile_32x46.lef > $(MACRO_CELLS_DIR)/twice.log 2>&1
-	grep -q 'fakeregfile_32x46 already has layout' $(MACRO_CELLS_DIR)/twice.log
 
 # ----------------------------------------------------------------------------
 # Continuous integration and sign-off

@@ -107,11 +107,8 @@ $(SLICE_DIR)/hda_slice.lef: $(SLICE_DIR)/hda_slice_$(CORNER_SLOW).lib ;
 # GDS
 # ----------------------------------------------------------------------------
 # The layer file lists the LEFs relative to the DEF's folder, so it is
-# written there. The kit's SRAMs have empty GDS cells, and sign-off puts their
-# LEF pins in place only at the level that places them. Their pins are drawn
-# into the cells here, so that a top reads the same shapes that the slice's
-# own run checked.
-$(SLICE_DIR)/final.gds: $(SLICE_DIR)/final.def flow/common/macro_cells.py
+# written there.
+$(SLICE_DIR)/final.gds: $(SLICE_DIR)/final.def
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
 	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(SLICE_DIR)/klayout.lyt \
 	  --lef-files $(TECH_LEF) $(CELL_LEFS) $(SLICE_MACRO_LEFS) --reference-dir $(SLICE_DIR) \
@@ -120,8 +117,6 @@ $(SLICE_DIR)/final.gds: $(SLICE_DIR)/final.def flow/common/macro_cells.py
 	  -rd in_files="$(KIT_GDS)" -rd seal_file= -rd out_file=$@ \
 	  -rd tech_file=$(SLICE_DIR)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py >> $(SLICE_DIR)/gds.log 2>&1 || (tail -20 $(SLICE_DIR)/gds.log; exit 1)
-	$(PYTHON_EXE) flow/common/macro_cells.py --tech $(SLICE_DIR)/klayout.lyt --gds $@ \
-	  --lef $(SLICE_MACRO_LEFS) >> $(SLICE_DIR)/gds.log 2>&1 || (rm -f $@; tail -20 $(SLICE_DIR)/gds.log; exit 1)
 
 slice-floorplan: $(SLICE_DIR)/1_floorplan.odb
 slice-pdn:       $(SLICE_DIR)/2_pdn.odb

@@ -101,7 +101,6 @@ step mutants   signoff_step build/ci/mutants.signoff \
 # Flow at full size through detailed routing
 # ----------------------------------------------------------------------------
 step slice_flow  make slice-final slice-views slice-gds slice-report
-step slice_gds_pins_rejects_bad make macro-cells-bad
 step top_synth   make top-synth
 step top_flow    make -j 2 top-a0-final top-b0-final THREADS=6
 
