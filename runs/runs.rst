@@ -88,6 +88,8 @@ R35a   working     A0 top        sign-off (partial)     -65.7     -3,892     met
 R35b   working     A0 top        sign-off (partial)     -60.4     -3,828     met     n/a       n/a    n/a
 R35c   4943655     A0 top        sign-off (whole)       -36.1     -1,469     -0.3    n/a       986    n/a
 R35c   4943655     B0 top        sign-off (partial)     -53.5     -11,480    -4.0    n/a       n/a    n/a
+R36    488c535     slice         sign-off (partial)     n/a       n/a        n/a     n/a       224    n/a
+R36    488c535     A0 top        sign-off (partial)     n/a       n/a        n/a     n/a       339    n/a
 =====  ==========  ============  =====================  ========  =========  ======  ========  =====  ===========
 
 Runs marked "working" ran on RTL that was being changed between commits.
@@ -112,3 +114,4 @@ Records
 - r13_pin_strip_and_signoff.rst: the abstract's pin strip, the grid halo, the M4 markers in the slices' register files, the requote port window, the whole pass and a trial grid for the drop
 - r14_top_grid.rst: the top grid, the banks between bump columns, the slices' M7 and the row ends beside the banks
 - r15_clock_root_and_port_registers.rst: the clock root select, port registers at the mean arrival, the requote window and the whole pass
+- r20_m4w3_macro_geometry.rst: the SRAMs' pin geometry in the slice GDS and the M4 width markers at the top
