@@ -90,6 +90,8 @@ R35c   4943655     A0 top        sign-off (whole)       -36.1     -1,469     -0.
 R35c   4943655     B0 top        sign-off (partial)     -53.5     -11,480    -4.0    n/a       n/a    n/a
 R36a   efd632d     A0 top        mutants                n/a       n/a        n/a     n/a       n/a    n/a
 R36b   5c34111     A0 top        mutants                n/a       n/a        n/a     n/a       n/a    n/a
+R36c   488c535     slice         sign-off (partial)     n/a       n/a        n/a     n/a       224    n/a
+R36d   488c535     A0 top        sign-off (partial)     n/a       n/a        n/a     n/a       339    n/a
 =====  ==========  ============  =====================  ========  =========  ======  ========  =====  ===========
 
 Runs marked "working" ran on RTL that was being changed between commits.
@@ -117,3 +119,4 @@ Records
 - r16_revision_compare.rst: A0 and B0 compared on the R35c layouts, four faulty B0 inputs, and the duplicate standard-cell shapes of the top GDS
 - r17_handoff_views.rst: the hand-off views of R35c, their checks, and the kit cells that the tops' GDS merge drew twice
 - r19_mutant_survivors.rst: why no port sees the mutant survivors, every clock gate held open, and the bench's idle AXI4-Lite payloads
+- r20_m4w3_macro_geometry.rst: the SRAMs' pin geometry in the slice GDS and the M4 width markers at the top
