@@ -101,6 +101,7 @@ FLAT_REVISIONS     ?= a0 b0
 FLAT_MODES         ?= func shift
 FLAT_CORNERS       ?= SS FF
 FLAT_SLICES        ?= u_slice0 u_slice1 u_slice2 u_slice3
+FLAT_SRAMS         ?= fakeram* fakeregfile*
 FLAT_PATHS         ?= 5
 FLAT_CLOCKS        ?= propagated
 FLAT_SDC           ?= constraints/hda_top.$(mode).sdc
@@ -124,6 +125,7 @@ $(foreach revision,$(FLAT_REVISIONS),$(foreach mode,$(FLAT_MODES),$(foreach corn
   FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
   FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF) \
   FLAT_SLICE_INSTANCES="$(FLAT_SLICES)" FLAT_PATHS=$(FLAT_PATHS) FLAT_CLOCKS=$(FLAT_CLOCKS) \
+  FLAT_SRAMS="$(FLAT_SRAMS)" \
   timeout $(CHECKS_LIMIT) $(PNR_RUN) checks/timing/flat_timing.tcl > $(flat_log) 2>&1; \
   status=$$?; \
   grep -E '^(flat timing|FAIL)' $(flat_log); \

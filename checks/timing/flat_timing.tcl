@@ -3,6 +3,8 @@
 # Top and slices timed flat, one mode and corner
 # ============================================================================
 
+source [file join [file dirname [info script]] arrival.tcl]
+
 set revision      $::env(FLAT_REVISION)
 set mode          $::env(FLAT_MODE)
 set corner        $::env(FLAT_CORNER)
@@ -14,6 +16,7 @@ set slice_spef    $::env(FLAT_SLICE_SPEF)
 set slices        $::env(FLAT_SLICE_INSTANCES)
 set path_count    $::env(FLAT_PATHS)
 set clocks        $::env(FLAT_CLOCKS)
+set srams         $::env(FLAT_SRAMS)
 set title         "flat timing $revision $mode $corner"
 
 proc stop {message} {
@@ -90,12 +93,26 @@ if {[llength $found] != [llength $slices]} {
 # ----------------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------------
-# Port budgets are taken against the mean arrival of the built tree. Placed
-# views have no tree yet and are timed with ideal clocks.
+# Placed views have no tree yet and are timed with ideal clocks, so their
+# port budgets count from the clock edge.
 set ::clock_tree_built [expr {$clocks eq "propagated"}]
+
+# Port delays that name a reference register are kept as the SDC issues
+# them, to be set again against the top's port registers below.
+set referenced {}
+proc record_port_delay {command operation} {
+  if {"-reference_pin" in $command} {
+    lappend ::referenced $command
+  }
+}
+trace add execution set_input_delay  enter record_port_delay
+trace add execution set_output_delay enter record_port_delay
 if {[catch {read_sdc $sdc_file} error]} {
   stop "cannot read $sdc_file: $error"
 }
+trace remove execution set_input_delay  enter record_port_delay
+trace remove execution set_output_delay enter record_port_delay
+
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
@@ -154,6 +171,92 @@ if {[llength $timed] > 0} {
 }
 
 # ----------------------------------------------------------------------------
+# Port budgets against the top's port registers
+# ----------------------------------------------------------------------------
+# Port budgets count from the mean clock arrival at the registers, as in
+# sign-off's timing of the top, where each slice is its timing view and only
+# the top's registers have a clock. In the flat view the SDC's helper also
+# sees every slice register and SRAM clock pin, and picks one of those as
+# the reference. Each port delay that names a reference is therefore set
+# again, against the register nearest the mean arrival over the top's port
+# registers of its clock (the top's registers that those ports reach or are
+# driven from).
+
+# Reference pins of the port delays as the timer holds them
+proc written_references {} {
+  set file [file tempfile path flat_timing.sdc]
+  close $file
+  write_sdc $path
+  set source [open $path]
+  set pins [regexp -all -inline {\-reference_pin \[get_pins \{([^\}]+)\}\]} [read $source]]
+  close $source
+  file delete $path
+  lmap {match pin} $pins {set pin}
+}
+
+if {$::clock_tree_built} {
+  if {[llength $referenced] == 0} {
+    stop "no port delay in $sdc_file names a reference register"
+  }
+  set before [written_references]
+  set sram_instances [instances_of $srams]
+
+  set ports [dict create]
+  set sdc_reference [dict create]
+  foreach command $referenced {
+    set clock [lindex $command [expr {[lsearch -exact $command -clock] + 1}]]
+    dict set sdc_reference $clock [lindex $command [expr {[lsearch -exact $command -reference_pin] + 1}]]
+    dict lappend ports $clock {*}[lindex $command end]
+  }
+
+  set reference [dict create]
+  dict for {clock clock_ports} $ports {
+    set top_sinks [dict create]
+    dict for {instance pins} [clock_sinks $clock] {
+      if {[inside_slice $instance $slices] eq "" && ![dict exists $sram_instances $instance]} {
+        dict set top_sinks $instance $pins
+      }
+    }
+    set registers [port_registers $top_sinks [lsort -unique $clock_ports]]
+    if {[llength $registers] == 0} {
+      stop "the ports of $clock reach no register of the top"
+    }
+    set times [dict create]
+    foreach instance $registers {
+      foreach pin [dict get $top_sinks $instance] {
+        dict set times $pin [clock_arrival $clock $pin]
+      }
+    }
+    set mean [expr {[tcl::mathop::+ {*}[dict values $times]] / [dict size $times]}]
+    set ranked [lmap {pin time} $times {list [expr {abs($time - $mean)}] [get_full_name $pin] $pin}]
+    lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] offset name pin
+    dict set reference $clock $pin
+
+    set helper [dict get $sdc_reference $clock]
+    puts [format "%-22s %-22s %8.1f ps  %s" $title "sdc reference $clock" [clock_arrival $clock $helper] [get_full_name $helper]]
+    puts [format "%-22s %-22s %8.1f ps  mean of %d port registers" $title "port mean $clock" $mean [dict size $times]]
+    puts [format "%-22s %-22s %8.1f ps  %s" $title "port reference $clock" [dict get $times $pin] $name]
+  }
+
+  foreach command $referenced {
+    set clock [lindex $command [expr {[lsearch -exact $command -clock] + 1}]]
+    set at    [expr {[lsearch -exact $command -reference_pin] + 1}]
+    if {[catch {{*}[lreplace $command $at $at [dict get $reference $clock]]} error]} {
+      stop "cannot set [lrange $command 0 end-1] again: $error"
+    }
+  }
+
+  # The timer must hold exactly as many referenced delays as before, each
+  # against a port register.
+  set after [written_references]
+  set chosen [lmap pin [dict values $reference] {get_full_name $pin}]
+  set stray [lsort -unique [lmap pin $after {if {$pin in $chosen} continue; set pin}]]
+  if {[llength $after] != [llength $before] || [llength $stray] > 0} {
+    stop "the port delays were not all set again: [llength $before] referenced before, [llength $after] after, others [lrange $stray 0 2]"
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Slack
 # ----------------------------------------------------------------------------
 proc figure {name value} {
@@ -169,6 +272,14 @@ set hold_wns  [worst_slack -min]
 figure "setup WNS" $setup_wns
 figure "setup TNS" $setup_tns
 figure "hold WNS"  $hold_wns
+
+foreach {check delay} {setup max hold min} {
+  set path [lindex [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack] 0]
+  if {$path ne ""} {
+    puts [format "%-22s %-22s %8.1f ps  %s -> %s" $title "worst $check" [get_property $path slack] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Paths across a slice boundary
