@@ -1,6 +1,6 @@
 # ============================================================================
 # checks.mk
-# Own checks of SLVT share, power budget and flat timing
+# Own checks of SLVT share, power, flat timing and clock tree
 # ============================================================================
 
 # Included by the root Makefile after flow/slice.mk and flow/top.mk. No check
@@ -18,6 +18,7 @@ CHECK_SRAM_LIBS = $(foreach m,$(CHECK_SRAMS),$(KIT_LIB_DIR)/$(m).lib)
 
 .PHONY: slvt-share slvt-share-bad power-budget power-budget-bad
 .PHONY: flat-timing flat-timing-bad flat-timing-placed flat-placed-views
+.PHONY: clock-tree clock-tree-bad
 
 # ----------------------------------------------------------------------------
 # SLVT share and utilization
@@ -188,3 +189,80 @@ flat-timing-bad: flat-placed-views
 	cat $(CHECKS_DIR)/flat_timing_bad.log; \
 	[ $$status -ne 0 ] && grep -q '^FAIL  setup WNS' $(CHECKS_DIR)/flat_timing_bad.log && \
 	  grep -Eq 'crossing setup +-[0-9.]+ ps .*\(u_slice0 to top\)' $(CHECKS_DIR)/flat_timing_bad.log
+
+# ----------------------------------------------------------------------------
+# Clock insertion delay and spread
+# ----------------------------------------------------------------------------
+# The slice alone from its clk pin, the top alone with the slice's timing
+# view, and the flat view as the flat timing check reads it. One session for
+# each level, revision and corner, with one corner's Liberty.
+CLOCK_LEVELS           ?= slice top flat
+CLOCK_REVISIONS        ?= a0 b0
+CLOCK_CORNERS          ?= SS TT FF
+CLOCK_SLICES           ?= $(FLAT_SLICES)
+CLOCK_SPEF_SLICES      ?= $(CLOCK_SLICES)
+CLOCK_SRAMS            ?= $(FLAT_SRAMS)
+CLOCK_SLICE_NETLIST    ?= build/flow/slice/final.v
+CLOCK_SLICE_SPEF       ?= build/flow/slice/final.spef
+CLOCK_SLICE_LEF        ?= build/flow/slice/hda_slice.lef
+CLOCK_SLICE_VIEW       ?= build/flow/slice/hda_slice_$(corner).lib
+CLOCK_TOP_NETLIST      ?= build/flow/top/$(revision)/final.v
+CLOCK_TOP_SPEF         ?= build/flow/top/$(revision)/final.spef
+
+# Clock budgets, judged at one corner only
+CLOCK_BUDGET_CORNER    ?= SS
+CLOCK_SLICE_MEAN_MAX   ?= 200
+CLOCK_SLICE_SPREAD_MAX ?= 30
+CLOCK_PORT_MEAN_MAX    ?= 400
+
+clock_log = $(CHECKS_DIR)/clock_$(level)_$(revision)_$(corner).log
+clock_sdc = constraints/hda_$(if $(filter slice,$(level)),slice,top).func.sdc
+
+define clock_session
+  CLOCK_LEVEL=$(level) CLOCK_REVISION=$(revision) CLOCK_CORNER=$(corner) CLOCK_SDC=$(clock_sdc) \
+  CLOCK_LIBS="$(call vt_libs,$(corner)) $(CHECK_SRAM_LIBS)" CLOCK_LEFS="$(TECH_LEF) $(CELL_LEFS) $(CHECK_SRAM_LEFS)" \
+  CLOCK_SLICE_NETLIST=$(CLOCK_SLICE_NETLIST) CLOCK_SLICE_SPEF=$(CLOCK_SLICE_SPEF) \
+  CLOCK_SLICE_LEF=$(CLOCK_SLICE_LEF) CLOCK_SLICE_VIEW=$(CLOCK_SLICE_VIEW) \
+  CLOCK_TOP_NETLIST=$(CLOCK_TOP_NETLIST) CLOCK_TOP_SPEF=$(CLOCK_TOP_SPEF) \
+  CLOCK_SLICES="$(CLOCK_SLICES)" CLOCK_SPEF_SLICES="$(CLOCK_SPEF_SLICES)" CLOCK_SRAMS="$(CLOCK_SRAMS)" \
+  CLOCK_BUDGET_CORNER=$(CLOCK_BUDGET_CORNER) CLOCK_SLICE_MEAN_MAX=$(CLOCK_SLICE_MEAN_MAX) \
+  CLOCK_SLICE_SPREAD_MAX=$(CLOCK_SLICE_SPREAD_MAX) CLOCK_PORT_MEAN_MAX=$(CLOCK_PORT_MEAN_MAX) \
+  timeout $(CHECKS_LIMIT) $(PNR_RUN) checks/timing/clock_tree.tcl > $(clock_log) 2>&1; \
+  status=$$?; \
+  grep -E '^(clock tree|FAIL|ok )' $(clock_log) | grep -Ev '^clock tree .*(unannotated drivers|in a clock network) '; \
+  if [ $$status -ne 0 ] || ! grep -qx 'clock tree $(if $(filter slice,$(level)),slice,$(level) $(revision)) $(corner): PASS' $(clock_log); then \
+    grep -q '^clock tree .*: FAIL' $(clock_log) || \
+      echo "clock tree $(level) $(revision) $(corner): FAIL (exit $$status and no verdict, see $(clock_log))"; \
+    failed=1; \
+  fi;
+endef
+
+define clock_sessions
+failed=0; \
+printf 'clock tree %-9s %-3s %-9s %-34s %6s %8s %8s %8s %8s\n' level '' clock group sinks min mean max spread; \
+$(foreach level,$(CLOCK_LEVELS),$(foreach revision,$(if $(filter slice,$(level)),slice,$(CLOCK_REVISIONS)),\
+  $(foreach corner,$(CLOCK_CORNERS),$(clock_session)))) \
+if [ $$failed -ne 0 ]; then echo "clock tree: FAIL"; exit 1; fi; \
+echo "clock tree: PASS"
+endef
+
+clock-tree:
+	@mkdir -p $(CHECKS_DIR)
+	@$(clock_sessions)
+
+# The check must fail on the flat A0 view with no parasitics under u_slice2,
+# and on a slice whose SRAM group matches no master.
+clock-tree-bad:
+	@mkdir -p $(CHECKS_DIR)
+	@( $(MAKE) --no-print-directory clock-tree CLOCK_LEVELS=flat CLOCK_REVISIONS=a0 CLOCK_CORNERS=SS \
+	    CLOCK_SPEF_SLICES="u_slice0 u_slice1 u_slice3" CHECKS_DIR=$(CHECKS_DIR)/bad_spef ) > $(CHECKS_DIR)/clock_tree_bad_spef.log 2>&1; \
+	status=$$?; \
+	cat $(CHECKS_DIR)/clock_tree_bad_spef.log; \
+	[ $$status -ne 0 ] && grep -q '^FAIL  [0-9]* clock drivers have no parasitics, such as u_slice2/' $(CHECKS_DIR)/clock_tree_bad_spef.log && \
+	  grep -qx 'clock tree: FAIL' $(CHECKS_DIR)/clock_tree_bad_spef.log
+	@( $(MAKE) --no-print-directory clock-tree CLOCK_LEVELS=slice CLOCK_CORNERS=SS \
+	    CLOCK_SRAMS=fakeram9_none CHECKS_DIR=$(CHECKS_DIR)/bad_group ) > $(CHECKS_DIR)/clock_tree_bad_group.log 2>&1; \
+	status=$$?; \
+	cat $(CHECKS_DIR)/clock_tree_bad_group.log; \
+	[ $$status -ne 0 ] && grep -q '^FAIL  the group SRAM clock pins of clk is empty' $(CHECKS_DIR)/clock_tree_bad_group.log && \
+	  grep -qx 'clock tree: FAIL' $(CHECKS_DIR)/clock_tree_bad_group.log

@@ -143,7 +143,7 @@ step bump_sources make top-sources-check
 step bump_sources_rejects_bad make top-sources-check-bad
 
 # ----------------------------------------------------------------------------
-# Scan, threshold share and flat timing on the routed levels
+# Scan, threshold share, flat timing and clock tree on the routed levels
 # ----------------------------------------------------------------------------
 step scan_shift              own_step scan_shift make scan-shift
 step scan_shift_rejects_bad  make scan-shift-bad
@@ -151,6 +151,8 @@ step slvt_share              own_step slvt_share make slvt-share
 step slvt_share_rejects_bad  make slvt-share-bad
 step flat_timing             own_step flat_timing make flat-timing
 step flat_timing_rejects_bad make flat-timing-bad
+step clock_tree              own_step clock_tree make clock-tree
+step clock_tree_rejects_bad  make clock-tree-bad
 step power_budget_rejects_bad make power-budget-bad
 
 echo

@@ -51,6 +51,7 @@ step four_state   make four-state
 step slvt_share   make slvt-share
 step power_budget make power-budget
 step flat_timing  make flat-timing
+step clock_tree   make clock-tree
 step equivalence  make equiv-slice equiv-top-a0 equiv-top-b0
 
 echo
