@@ -88,6 +88,8 @@ R35a   working     A0 top        sign-off (partial)     -65.7     -3,892     met
 R35b   working     A0 top        sign-off (partial)     -60.4     -3,828     met     n/a       n/a    n/a
 R35c   4943655     A0 top        sign-off (whole)       -36.1     -1,469     -0.3    n/a       986    n/a
 R35c   4943655     B0 top        sign-off (partial)     -53.5     -11,480    -4.0    n/a       n/a    n/a
+R35c   4943655     A0 flat       flat timing            -63.7     -5,767     -6.6    n/a       n/a    n/a
+R35c   4943655     B0 flat       flat timing            -39.2     -1,644     -9.3    n/a       n/a    n/a
 =====  ==========  ============  =====================  ========  =========  ======  ========  =====  ===========
 
 Runs marked "working" ran on RTL that was being changed between commits.
@@ -112,3 +114,4 @@ Records
 - r13_pin_strip_and_signoff.rst: the abstract's pin strip, the grid halo, the M4 markers in the slices' register files, the requote port window, the whole pass and a trial grid for the drop
 - r14_top_grid.rst: the top grid, the banks between bump columns, the slices' M7 and the row ends beside the banks
 - r15_clock_root_and_port_registers.rst: the clock root select, port registers at the mean arrival, the requote window and the whole pass
+- r18_flat_timing_and_clock_tree.rst: clock arrivals at every level and flat, the flat check's port reference, the functional scan-in bound and flat timing on R35c

@@ -90,8 +90,14 @@ measured.
   its block figure (535 mW) is over the 300 mW budget. With each SRAM at
   its stated power (`make power-budget`, last run on R31c) every budget is
   met. The static drop of R35c passes with sign-off's larger figures.
-- Flat timing across the hierarchy misses (signoff/pending, flat_timing,
-  last run on the R31 layouts).
+- Flat timing across the hierarchy misses at `rq_tready` and on the
+  requote output in B0, with port budgets counted from the top's port
+  registers (signoff/pending, flat_timing, on the R35c layouts,
+  runs/r18_flat_timing_and_clock_tree.rst).
+- Clock arrivals miss the budgets of `make clock-tree`: the slice's mean
+  arrival is 259 ps at SS from its pin and its spread 68 ps, and the top's
+  port registers see a mean of 621 ps in A0 and 516 ps in B0
+  (signoff/pending, clock_tree).
 - Mutant survivors with no port-visible effect: clock-gate test enables and
   an SRAM read enable held on, and the epoch armed flag
   (runs/r06_mutants.rst, runs/r11_top_repair.rst).
@@ -106,8 +112,8 @@ four-state simulator, the flow at full size through detailed routing at
 every level, the sign-off checks of constraints, macros, supplies, routing
 and slack on the routed levels, the equivalence of each level's last netlist
 with the RTL, the early sign-off runs on the placed layouts, the floorplan
-check, and the project's own scan, SLVT and flat timing checks, each with a
-run on a bad input that must fail. Other targets:
+check, and the project's own scan, SLVT, flat timing and clock tree checks,
+each with a run on a bad input that must fail. Other targets:
 
 | Target | Result |
 |---|---|
@@ -118,6 +124,7 @@ run on a bad input that must fail. Other targets:
 | `make scan-shift` | A pattern through every scan chain of every level's last netlist |
 | `make four-state` | No control output unknown after reset, at both levels |
 | `make slvt-share`, `make power-budget`, `make flat-timing` | SLVT share and utilization, power against the plan's budgets, flat timing across the hierarchy |
+| `make clock-tree` | Clock insertion delay and spread of the slice, each top and the flat view at SS, TT and FF, against the clock budgets |
 | `make equiv-slice equiv-top-a0 equiv-top-b0` | Last netlists proved equal to the RTL |
 
 The project needs the installed sign-off command `signoff` (configured in
