@@ -48,6 +48,13 @@ set_case_analysis 0 [get_ports scan_clk]
 # at 0, proves them equal to the RTL's tied-low outputs.
 set_case_analysis 0 [get_pins {u_slice*/scan_out[*]}]
 
+# A slice's scan inputs reach only the SI pins of its chain heads, which no
+# flop takes while scan_en is low, so they are held as well. The kit's scan
+# flops keep an SI check with no condition on SE, so the flat view would
+# otherwise time each head inside a slice against the scan-in bound below,
+# without its clock latency.
+set_case_analysis 0 [get_pins {u_slice*/scan_in[*]}]
+
 # ----------------------------------------------------------------------------
 # Port environment
 # ----------------------------------------------------------------------------
@@ -100,15 +107,10 @@ set_output_delay {*}$clk_outside -min 0   $scan_out
 # and lose only their hold check. Their delay counts from the clock edge
 # itself, since a bound that ignores clock latency would otherwise carry the
 # tree's mean arrival as well.
-#
-# The bound stops at axil_clk. The kit's scan flops keep an SI check with no
-# condition on SE, which case analysis can't turn off, so the other chain
-# heads are still timed on clk. Bounded too, they would lose their clock
-# latency, about 600 ps at SS for a head inside a slice.
 set scan_in [get_ports scan_in*]
 set_input_delay -clock clk -max 320 $scan_in
 set_input_delay -clock clk -min 0   $scan_in
-set_max_delay 640 -ignore_clock_latency -from $scan_in -to [get_clocks axil_clk]
+set_max_delay 640 -ignore_clock_latency -from $scan_in
 set_false_path -hold -from $scan_in
 
 # ----------------------------------------------------------------------------
