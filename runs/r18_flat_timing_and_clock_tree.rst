@@ -7,8 +7,8 @@ R35c Flat timing and clock arrivals
 The flat timing check last ran on the R31 layouts. These runs took it and
 a new clock arrival check (``make clock-tree``) to the layouts of commit
 4943655 (run R35c), both tops with the unchanged slice. The flat check now
-counts port budgets from the top's port registers, and the functional
-scan-in bound of the top's constraints was narrowed. Every session ran in
+counts port budgets from the top's port registers, and the top's
+functional constraints hold the slices' scan inputs. Every session ran in
 the place-and-route tool's timer with one corner's Liberty, on the routed
 netlists and extracted SPEF of R35c. SRAM timing rests on typical-only
 views, so every figure that touches an SRAM is an estimate.
@@ -145,12 +145,12 @@ pin in the flat view, and the timer shows the SI setup and hold arcs
 qualified by ``D*SE`` and ``!D*SE`` as disabled by the constant. The kit's
 scan flop also carries an SI setup and hold arc with no condition, and a
 timer keeps such a default arc whatever the case values. The top's
-functional SDC bounded every path from ``scan_in`` to 640 ps with
-``-ignore_clock_latency``, for the crossing into the AXI4-Lite chain. In
-the top's own view that bound ends at the slice's ``scan_in`` pin, whose
-timing view credits the slice's internal clock latency. In the flat view
-it ends at the flop, and the flop's clock, about 600 ps down the tree, is
-ignored.
+functional SDC bounds every path from ``scan_in`` to 640 ps with
+``-ignore_clock_latency``, which sign-off asks of an input that keeps no
+hold check. In the top's own view that bound ends at the slice's
+``scan_in`` pin, whose timing view credits the slice's internal clock
+latency. In the flat view it ran on to the flop, and the flop's clock,
+about 600 ps down the tree, was ignored.
 
 Turning off the timer's default arcs (``sta_cond_default_arcs_enabled
 0``) removed the SI check, but the bound then ended the path at the SI pin
@@ -158,17 +158,30 @@ as an internal path endpoint (-62.5 ps). It also changed delays elsewhere,
 since the timer drops default arcs of other cells too: a hedge lane path
 through a full adder moved from -11.9 to -0.7 ps. It was not kept.
 
-The bound now covers the crossing into ``axil_clk`` alone
-(``-to [get_clocks axil_clk]``), and the other chain heads are timed on
-``clk`` with their clock latency. The table below gives the slack of these
-paths in A0 at SS before and after.
+Bounding the scan inputs only into ``axil_clk`` (``-to [get_clocks
+axil_clk]``) passed the flat check, but sign-off's constraint checks on A0
+rejected it, because the other scan inputs were then timed on ``clk`` for
+setup with their hold check cut, and against no port budget.
+
+::
+
+    fail port_hold: 9 ports are timed against a clock for setup, with hold cut (give an asynchronous one a set_max_delay): scan_in[0], scan_in[2], scan_in[3], scan_in[4], scan_in[5] and 4 more
+    fail input_delay/func: scan_in[0], scan_in[2], scan_in[3] and 6 more: no [[timing.port]] gives input_ns (the SDC has [-0.6257, -0.3057] ns against the mean clock arrival at SS)
+
+The bound is therefore kept on every scan input, and the functional SDC
+now holds the slices' ``scan_in`` pins at 0, as it holds their
+``scan_out`` pins, since no flop takes SI while ``scan_en`` is low. Both
+views then end the bound at the slice boundary, with no setup arc, and the
+chain heads inside the slices are no longer timed in functional mode. The
+table below gives the slack of these paths in A0 at SS before and after.
 
 =========================================================  ===========  ==========
 Path                                                       Before       After
 =========================================================  ===========  ==========
-``scan_in[6]`` to slice 2's chain head, flat               -79.3 ps     +411.9 ps
-``scan_in[6]`` to ``u_slice2/scan_in[0]``, top alone       +134.2 ps    +414.5 ps
+``scan_in[6]`` into slice 2, flat                          -79.3 ps     +76.2 ps
+``scan_in[6]`` to ``u_slice2/scan_in[0]``, top alone       +134.2 ps    +76.2 ps
 ``scan_in`` to ``u_axil.write_value[27]`` SI (crossing)    +175.8 ps    +175.8 ps
+``scan_in`` to ``u_ingress1.fill[37]`` SI                  +38.0 ps     +38.0 ps
 Setup WNS of the top alone                                 -67.1 ps     -67.1 ps
 =========================================================  ===========  ==========
 
@@ -233,8 +246,11 @@ Target                Input                                               Result
 Not run
 =======
 
-Sign-off was not run on the narrowed scan-in bound. The top's own view was
-timed with it in the place-and-route tool's timer for A0 at SS only. B0's
-top view and the fast corner were timed with it in the flat view alone.
-The placed views that ``flat-timing-bad`` reads were written from the
-R35c placement DEFs. Flat timing was not run at TT.
+Sign-off's sdc, constrained and exceptions checks were run on A0 with the
+held scan inputs and pass (23, 19 and 3 items). They read 28 excepted
+endpoints against 19 before, which its record check, not run here, may
+show. Sign-off's slack check and B0's constraint checks were not run on
+the changed SDC. The top's own view was timed with it in the
+place-and-route tool's timer for A0 at SS only, and B0 and the fast corner
+in the flat view alone. The placed views that ``flat-timing-bad`` reads
+were written from the R35c placement DEFs. Flat timing was not run at TT.

@@ -114,4 +114,4 @@ Records
 - r13_pin_strip_and_signoff.rst: the abstract's pin strip, the grid halo, the M4 markers in the slices' register files, the requote port window, the whole pass and a trial grid for the drop
 - r14_top_grid.rst: the top grid, the banks between bump columns, the slices' M7 and the row ends beside the banks
 - r15_clock_root_and_port_registers.rst: the clock root select, port registers at the mean arrival, the requote window and the whole pass
-- r18_flat_timing_and_clock_tree.rst: clock arrivals at every level and flat, the flat check's port reference, the functional scan-in bound and flat timing on R35c
+- r18_flat_timing_and_clock_tree.rst: clock arrivals at every level and flat, the flat check's port reference, the slices' scan inputs in functional mode and flat timing on R35c
