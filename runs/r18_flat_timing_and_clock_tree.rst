@@ -246,11 +246,11 @@ Target                Input                                               Result
 Not run
 =======
 
-Sign-off's sdc, constrained and exceptions checks were run on A0 with the
-held scan inputs and pass (23, 19 and 3 items). They read 28 excepted
-endpoints against 19 before, which its record check, not run here, may
-show. Sign-off's slack check and B0's constraint checks were not run on
-the changed SDC. The top's own view was timed with it in the
-place-and-route tool's timer for A0 at SS only, and B0 and the fast corner
-in the flat view alone. The placed views that ``flat-timing-bad`` reads
-were written from the R35c placement DEFs. Flat timing was not run at TT.
+Sign-off's sdc, constrained and exceptions checks were run on A0 and B0
+with the held scan inputs and pass at both (23, 19 and 3 items). They read
+28 excepted endpoints against 19 before, which its record check, not run
+here, may show. Sign-off's slack check was not run on the changed SDC. The
+top's own view was timed with it in the place-and-route tool's timer for
+A0 at SS only, and B0 and the fast corner in the flat view alone. The
+placed views that ``flat-timing-bad`` reads were written from the R35c
+placement DEFs. Flat timing was not run at TT.
