@@ -48,6 +48,13 @@ set_case_analysis 0 [get_ports scan_clk]
 # at 0, proves them equal to the RTL's tied-low outputs.
 set_case_analysis 0 [get_pins {u_slice*/scan_out[*]}]
 
+# A slice's scan inputs reach only the SI pins of its chain heads, which no
+# flop takes while scan_en is low, so they are held as well. The kit's scan
+# flops keep an SI check with no condition on SE, so the flat view would
+# otherwise time each head inside a slice against the scan-in bound below,
+# without its clock latency.
+set_case_analysis 0 [get_pins {u_slice*/scan_in[*]}]
+
 # ----------------------------------------------------------------------------
 # Port environment
 # ----------------------------------------------------------------------------

@@ -92,6 +92,8 @@ R36a   efd632d     A0 top        mutants                n/a       n/a        n/a
 R36b   5c34111     A0 top        mutants                n/a       n/a        n/a     n/a       n/a    n/a
 R36c   488c535     slice         sign-off (partial)     n/a       n/a        n/a     n/a       224    n/a
 R36d   488c535     A0 top        sign-off (partial)     n/a       n/a        n/a     n/a       339    n/a
+R35c   4943655     A0 flat       flat timing            -63.7     -5,767     -6.6    n/a       n/a    n/a
+R35c   4943655     B0 flat       flat timing            -39.2     -1,644     -9.3    n/a       n/a    n/a
 =====  ==========  ============  =====================  ========  =========  ======  ========  =====  ===========
 
 Runs marked "working" ran on RTL that was being changed between commits.
@@ -120,3 +122,4 @@ Records
 - r17_handoff_views.rst: the hand-off views of R35c, their checks, and the kit cells that the tops' GDS merge drew twice
 - r19_mutant_survivors.rst: why no port sees the mutant survivors, every clock gate held open, and the bench's idle AXI4-Lite payloads
 - r20_m4w3_macro_geometry.rst: the SRAMs' pin geometry in the slice GDS and the M4 width markers at the top
+- r18_flat_timing_and_clock_tree.rst: clock arrivals at every level and flat, the flat check's port reference, the slices' scan inputs in functional mode and flat timing on R35c

@@ -52,6 +52,7 @@ step slvt_share   make slvt-share
 step power_budget make power-budget
 step flat_timing  make flat-timing
 step revisions    make revisions-compare
+step clock_tree   make clock-tree
 step equivalence  make equiv-slice equiv-top-a0 equiv-top-b0
 
 echo
