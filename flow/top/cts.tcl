@@ -168,7 +168,11 @@ for {set round 0} {$round < 2} {incr round} {
 # whole tree come off its setup and its hold check alike. Its registers are
 # moved to leaves of their own at the mean arrival of every corner, which
 # leaves the two checks the most room.
-align_registers clk [port_registers rq_tready] BUFx12_ASAP7_75t_L 24 60 {slow fast}
+# Their leaf buffers are RVT. Most registers sit behind clock gate copies,
+# whose delay grows more from FF to SS than an LVT buffer's, and with LVT
+# leaves the routed ready-path registers came out about 17 ps before the
+# mean at SS and 12 ps after it at FF.
+align_registers clk [port_registers rq_tready] BUFx12_ASAP7_75t_R 24 60 {slow fast}
 
 global_connect
 
