@@ -6,18 +6,18 @@ hda_slice,bench_same_underlying_fills_per_kcycle,1000
 hda_slice,bench_same_underlying_two_input_fills_per_kcycle,1000
 hda_slice,bench_steady_end_ns,2584
 hda_slice,bench_steady_start_ns,1304
-hda_slice,cell_area_um2,6996.75
+hda_slice,cell_area_um2,6978.56
 hda_slice,core_area_um2,21579.2
 hda_slice,die_area_um2,21665.9
 hda_slice,excepted_endpoints,0
 hda_slice,exceptions,4
-hda_slice,hold_slack_ns,0.00577
+hda_slice,hold_slack_ns,0.008168
 hda_slice,period_ns,0.64
-hda_slice,power_mw,115.699
-hda_slice,setup_slack_ns,0.014645
+hda_slice,power_mw,115.742
+hda_slice,setup_slack_ns,0.014429
 hda_slice,synth_cells,38446
 hda_slice,timed_endpoints,35198
-hda_slice,wire_length_um,267065
+hda_slice,wire_length_um,264241
 hda_top_a0,bench_cycles,6215
 hda_top_a0,bench_fills_per_kcycle,2000
 hda_top_a0,bench_requote_latency_cycles,12
