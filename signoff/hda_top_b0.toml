@@ -143,15 +143,6 @@ from   = ["rst_n", "s_axil_aresetn"]
 modes  = ["func"]
 reason = "asynchronous reset pins, each through its two-stage synchronizer"
 
-# Scan data in functional mode. The SDC bounds the scan inputs with no hold
-# check there, so they count as asynchronous.
-[[crossing]]
-scheme = "static"
-from   = ["scan_in"]
-to     = ["u_slice*.scan_in"]
-modes  = ["func"]
-reason = "scan_en holds every scan flop on D in this mode, so scan data reaches no register"
-
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
