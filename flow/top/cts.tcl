@@ -144,14 +144,17 @@ if {$stages > 0} {
 # ----------------------------------------------------------------------------
 # A chain of buffers behind the AXI4-Lite root multiplexer brings its
 # registers to the core registers' mean arrival in both modes, since the
-# scan clock also enters through that multiplexer.
+# scan clock also enters through that multiplexer. Each tree's latency is
+# counted from its own pin, because the arrivals hold axil_clk's source
+# latency of up to 50 ps, and with it counted the chain came out two stages
+# short.
 set axil_select [root_cell s_axil_aclk]
 set chain_cell BUFx4_ASAP7_75t_L
 set stage_delay 25.0
-for {set round 0} {$round < 2} {incr round} {
-  set core_latency [mean_pin_arrival $top_clock_pins]
-  set axil_latency [mean_register_latency axil_clk]
-  set stages [expr {int(floor(($core_latency - $axil_latency) / $stage_delay))}]
+for {set round 0} {$round < 3} {incr round} {
+  set core_latency [expr {[mean_pin_arrival $top_clock_pins] - [get_property [get_ports clk] arrival_max_rise]}]
+  set axil_latency [expr {[mean_register_latency axil_clk] - [get_property [get_ports s_axil_aclk] arrival_max_rise]}]
+  set stages [expr {int(round(($core_latency - $axil_latency) / $stage_delay))}]
   puts [format "Mean latency: clk %.1f ps, axil_clk %.1f ps, %d more stages" $core_latency $axil_latency $stages]
   if {$stages <= 0} {
     break
