@@ -121,13 +121,15 @@ step_start routed_b0 signoff_step build/ci/routed_b0.signoff \
 step_end routed_a0
 step_end routed_b0
 
-# The last netlist of each level against the RTL
+# The last netlist of each level against the RTL, in two steps: the placed
+# netlist against the RTL, then the last one against the placed one
 step equiv_slice make equiv-slice
 step equiv_slice_scan_out make equiv-slice-scan-out
 step equiv_scan_out_rejects_bad make equiv-scan-out-bad
-step equiv_a0    make equiv-top-a0
-step equiv_b0    make equiv-top-b0
+step equiv_a0    own_step equiv_top make equiv-top-a0
+step equiv_b0    own_step equiv_top make equiv-top-b0
 step equiv_rejects_bad make equiv-bad
+step equiv_layout_rejects_bad make equiv-layout-bad
 
 # A0 and B0 against each other: pins, outline and one slice layout
 step revisions             own_step revisions make revisions-compare

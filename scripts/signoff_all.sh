@@ -38,9 +38,11 @@ step bump_sources make top-sources-check
 # ----------------------------------------------------------------------------
 # Sign-off, one level at a time
 # ----------------------------------------------------------------------------
-# The slice comes first, since the tops' level check reads its run.
+# The slice comes first, since the tops' level check reads its run. Each
+# run writes its main figures to runs/signoff.csv (--record), which the
+# release commit takes; CI's partial runs compare nothing against it.
 for level in hda_slice hda_top_a0 hda_top_b0; do
-    step "signoff_$level" signoff run signoff/$level.toml
+    step "signoff_$level" signoff run signoff/$level.toml --record
 done
 
 # ----------------------------------------------------------------------------
@@ -53,7 +55,7 @@ step power_budget make power-budget
 step flat_timing  make flat-timing
 step revisions    make revisions-compare
 step clock_tree   make clock-tree
-step equivalence  make equiv-slice equiv-top-a0 equiv-top-b0
+step equivalence  make equiv-slice equiv-top-a0 equiv-top-b0 equiv-layout-bad
 
 echo
 if [ $failed -gt 0 ]; then
