@@ -84,7 +84,9 @@ proc view_same_track {a b} {
     expr {$ax0 < $bx1 && $bx0 < $ax1}
 }
 
-proc view_via_cuts {cut_layer y_from} {
+# Shapes on one layer that reach above y_from: the vias' boxes on it and,
+# with wires set, the wire segments too, each as the layout draws them
+proc view_via_cuts {cut_layer y_from {wires 0}} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
     set cuts  {}
@@ -96,6 +98,13 @@ proc view_via_cuts {cut_layer y_from} {
             $itr begin $wire
             while {[$itr next $shape]} {
                 if {![$shape isVia]} {
+                    set layer [$shape getTechLayer]
+                    if {$wires && $layer ne "NULL" && [$layer getName] eq $cut_layer &&
+                        [$shape yMax] > $y_from} {
+                        lappend cuts [list \
+                            [expr {double([$shape xMin]) / $dbu}] [expr {double([$shape yMin]) / $dbu}] \
+                            [expr {double([$shape xMax]) / $dbu}] [expr {double([$shape yMax]) / $dbu}]]
+                    }
                     continue
                 }
                 set via [$shape getTechVia]
@@ -198,10 +207,28 @@ if {$corner eq $::env(VIEW_ABSTRACT_CORNER)} {
         }
     }
 
+    # The slice's own M5 shapes that reach into the strip, wires and the M5
+    # boxes of vias alike, as the layout draws them. The raw abstract gives a
+    # wire without the end extension and the via box at its end, and the
+    # top's router once ended a wire 20 nm short of such an end (M5.S.2 at
+    # the top's deck, run R40).
+    set m5_strip {}
+    foreach shape [view_via_cuts M5 [expr {round($strip * $dbu)}] 1] {
+        set on_pin_track 0
+        foreach pin $pin_rects {
+            if {[view_same_track $shape $pin]} {
+                set on_pin_track 1
+                break
+            }
+        }
+        if {!$on_pin_track && $shape ni $m5_strip} {
+            lappend m5_strip $shape
+        }
+    }
+
     set target [open $views/hda_slice.lef w]
     set in_obs 0
     set layer  ""
-    set strip_wires 0
     foreach line $lines {
         set words [string trim $line]
         if {$words eq "OBS"} {
@@ -218,28 +245,17 @@ if {$corner eq $::env(VIEW_ABSTRACT_CORNER)} {
             puts $target $line
             if {$layer eq "M5"} {
                 puts $target "      RECT $below_pins ;"
+                foreach shape $m5_strip {
+                    puts $target [format "        RECT %.3f %.3f %.3f %.3f ;" {*}$shape]
+                }
             } elseif {$layer ne "M6"} {
                 puts $target "      RECT $outline ;"
             }
             continue
         } elseif {$in_obs && $layer eq "M6"} {
         } elseif {$in_obs && $layer eq "M5"} {
-            # Only the slice's own M5 wires that reach into the strip
-            if {![regexp {^RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $words -> x0 y0 x1 y1] || $y1 <= $strip} {
-                continue
-            }
-            set rect [list $x0 $y0 $x1 $y1]
-            set on_pin_track 0
-            foreach pin $pin_rects {
-                if {[view_same_track $rect $pin]} {
-                    set on_pin_track 1
-                    break
-                }
-            }
-            if {$on_pin_track} {
-                continue
-            }
-            incr strip_wires
+            # The strip's shapes are written above, as drawn
+            continue
         } elseif {$in_obs} {
             continue
         }
@@ -250,5 +266,5 @@ if {$corner eq $::env(VIEW_ABSTRACT_CORNER)} {
     }
     close $target
     file delete $views/hda_slice.raw.lef
-    puts "Abstract: [llength $pin_rects] M5 pin shapes, $strip_wires M5 wires and [llength $v5_cuts] V5 cuts kept in the pin strip"
+    puts "Abstract: [llength $pin_rects] M5 pin shapes, [llength $m5_strip] M5 shapes and [llength $v5_cuts] V5 cuts kept in the pin strip"
 }
