@@ -106,6 +106,38 @@ mean at both corners by estimate. The hold padding that FF then needs
 makes 13 SS paths up to 9.1 ps too long. This miss stays in
 signoff/pending.
 
+R38 and R39
+===========
+
+Three more faults came out of the whole runs on the new trees, each fixed
+at its cause.
+
+- The slice's root buffer, a ``BUFx24`` at the centre of its sinks, dropped
+  1.69% of VDD through the rails to its nearest strap (slice run R38a,
+  before the fix), against the slice's 1% share. Every leaf, branch and
+  root driver of both levels, and the band tree's nodes, now stand on the
+  row site over the nearest M5 strap, and the slice reads 0.87% again. The
+  slice's whole run R38 on these layouts is SIGNOFF PASS (setup +14.4 ps,
+  hold +8.2 ps, mean clock arrival 205 ps at SS by sign-off, drop 0.87%).
+- The chain that brings the AXI4-Lite registers to the core registers'
+  mean compared arrivals that held ``axil_clk``'s 50 ps source latency,
+  so it came out two or three stages short. After routing the AXI4-Lite
+  registers were clocked 50 to 65 ps before the core registers at SS, and
+  hold repair padded the scan paths between the two trees with chains of
+  up to 600 ps at SS, which then failed setup in A0's whole run R38
+  (-15.7 ps). Each tree is now counted from its own pin, and the chain
+  took three stages in A0 and two in B0.
+- With LVT leaf buffers the routed ``rq_tready`` registers came out about
+  17 ps before the mean at SS and 12 ps after it at FF. RVT leaf buffers
+  moved this by a few picoseconds only, and the miss at ``rq_tready``
+  varies from run to run between passing and -17 ps at SS, with the path
+  padded for FF hold. It stays in signoff/pending.
+
+The clock entry rows at the channel's foot changed the free M7 tracks at
+the south edge, so the south pins west of the clocks moved in both
+revisions alike (doc/pin_map.rst is regenerated, and the revision
+comparison passes).
+
 Not run or open
 ===============
 
