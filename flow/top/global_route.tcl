@@ -40,6 +40,49 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
+# Input ports far from their load
+# ----------------------------------------------------------------------------
+# An input port drives its net from the outside driver that the constraints
+# name, and the port's net is kept as it stands (place.tcl). Where the placer
+# pulled the port's buffer far from the pin, that wire's slew reached the
+# Liberty limit at the buffer (B0, scan_in[3], 320.1 ps against 320 ps at
+# about 250 um, run R40c). Such a buffer is moved beside its pin, and the
+# repair below then drives the far side from it.
+# A buffer is moved where its input slew by the placement estimate exceeds
+# three quarters of the 320 ps limit.
+set port_slew_limit 240.0
+set core [$block getCoreArea]
+set far_ports {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] != 1} {
+    continue
+  }
+  set buffer [[lindex $loads 0] getInst]
+  if {![string match BUF* [[$buffer getMaster] getName]]} {
+    continue
+  }
+  set load_pin [get_pins [$buffer getName]/[[[lindex $loads 0] getMTerm] getName]]
+  set slew [get_property $load_pin slew_max]
+  if {$slew <= $port_slew_limit} {
+    continue
+  }
+  lassign [$bterm getFirstPinLocation] found px py
+  set bx [expr {min(max($px, [$core xMin] + [dbu 1]), [$core xMax] - [dbu 2])}]
+  set by [expr {min(max($py, [$core yMin] + [dbu 1]), [$core yMax] - [dbu 2])}]
+  $buffer setLocation $bx $by
+  $buffer setPlacementStatus PLACED
+  lappend far_ports [$bterm getName]
+}
+puts "Input port buffers moved to their pins: [llength $far_ports] ($far_ports)"
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # Route and repair
 # ----------------------------------------------------------------------------
 global_route -congestion_iterations 100 -allow_congestion -congestion_report_file $results/reports/6_congestion.rpt
