@@ -92,11 +92,27 @@ R36a   efd632d     A0 top        mutants                n/a       n/a        n/a
 R36b   5c34111     A0 top        mutants                n/a       n/a        n/a     n/a       n/a    n/a
 R36c   488c535     slice         sign-off (partial)     n/a       n/a        n/a     n/a       224    n/a
 R36d   488c535     A0 top        sign-off (partial)     n/a       n/a        n/a     n/a       339    n/a
+R37    195d4bb     A0 top        sign-off (partial)     -1.4      n/a        met     n/a       n/a    n/a
+R37    195d4bb     B0 top        sign-off (partial)     -9.1      n/a        +0.7    n/a       n/a    n/a
+R38    fbe09bf     slice         sign-off (whole)       +14.4     0          +8.2    0         0      n/a
+R38    fbe09bf     A0 top        sign-off (whole)       -15.7     n/a        -3.3    n/a       934    n/a
+R39    60d6afd     A0 top        sign-off (partial)     -17.3     -404.8     +2.8    n/a       n/a    n/a
+R39    60d6afd     B0 top        sign-off (partial)     -2.2      -8.4       +3.0    n/a       n/a    n/a
+R40a   ccbcce7     slice         sign-off (whole)       +14.4     0          +8.2    0         0      n/a
+R40a   ccbcce7     A0 top        sign-off (whole)       -17.3     -404.8     +2.8    n/a       884    n/a
+R40b   working     A0 top        sign-off (partial)     -17.6     -235.0     +1.6    n/a       n/a    n/a
+R40b   working     B0 top        sign-off (partial)     -9.2      -19.8      +1.2    n/a       n/a    n/a
+R40c   854f933     slice         sign-off (whole)       +14.4     0          +8.2    0         0      n/a
+R40c   854f933     A0 top        sign-off (whole)       -6.0      -41.0      +2.6    n/a       934    n/a
+R40c   854f933     B0 top        sign-off (whole)       -13.7     -51.8      +5.2    n/a       886    n/a
+R40c   854f933     A0 flat       flat timing            -8.0      -34.4      +4.4    n/a       n/a    n/a
+R40c   854f933     B0 flat       flat timing            -13.1     -43.0      +5.1    n/a       n/a    n/a
 R35c   4943655     A0 flat       flat timing            -63.7     -5,767     -6.6    n/a       n/a    n/a
 R35c   4943655     B0 flat       flat timing            -39.2     -1,644     -9.3    n/a       n/a    n/a
 =====  ==========  ============  =====================  ========  =========  ======  ========  =====  ===========
 
-Runs marked "working" ran on RTL that was being changed between commits.
+Runs marked "working" ran on RTL or scripts that were being changed between
+commits. Flat hold is the worst of both modes at FF.
 The area is the placer's design area, macros and slices included, except
 where marked c, where it counts standard cells only.
 
@@ -123,3 +139,5 @@ Records
 - r19_mutant_survivors.rst: why no port sees the mutant survivors, every clock gate held open, and the bench's idle AXI4-Lite payloads
 - r20_m4w3_macro_geometry.rst: the SRAMs' pin geometry in the slice GDS and the M4 width markers at the top
 - r18_flat_timing_and_clock_tree.rst: clock arrivals at every level and flat, the flat check's port reference, the slices' scan inputs in functional mode and flat timing on R35c
+- r21_clock_distribution.rst: the clock distribution planned by hand at both levels (R37), the drivers over the straps, the AXI4-Lite chain and the requote window (R38, R39)
+- r22_equivalence_and_requote_cone.rst: equivalence in two steps, the requote ready cone kept from hold repair, the abstract's drawn M5 shapes and the release run (R40)
