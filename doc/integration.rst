@@ -216,15 +216,14 @@ table below (implementation specification, section Power).
 =========  ======  ========================  ==============================
 Level      Share   Last measured             Run
 =========  ======  ========================  ==============================
-Slice      1%      0.87%                     R29, on the same slice layout
-A0 top     2%      VDD 1.83%, VSS 1.85%      R35c
-B0 top     2%      VDD 1.81%, VSS 1.84%      R35c
+Slice      1%      VDD 0.79%, VSS 0.87%      R41
+A0 top     2%      VDD 1.85%, VSS 1.88%      R41
+B0 top     2%      VDD 1.83%, VSS 1.86%      R41
 =========  ======  ========================  ==============================
 
 The drop is measured by sign-off at the workload, from the feed points
 taken as ideal sources, so every drop in the package and the bumps belongs
-to the chip. The R37 layouts carry a new clock distribution, and their drop
-is measured in the R37 sign-off runs (see runs/runs.rst). At this bump plan
+to the chip. At this bump plan
 the 2% share holds to about 2.4 W/mm2, which gives the budget of 300 mW at
 the SS workload for either revision, with at most 66 mW per slice and 36 mW
 at the top.
@@ -320,29 +319,31 @@ A0's views.
 Open items and estimates
 ========================
 
-The design is not signed off. For the live list of misses, with their
-figures and causes, see signoff/pending and README. The items below concern
-the integration.
+The slice is signed off; the tops are not. For the live list of misses,
+with their figures and causes, see signoff/pending and README. The items
+below concern the integration.
 
 - Every timing figure that touches an SRAM rests on the kit's typical-only
   SRAM views (218 ps clock-to-output), which sign-off derates by 10%, and
   is an estimate.
 - Sign-off's power figure adds each SRAM's stated power to the fake SRAM
-  model's own Liberty power, so its block figure (534.6 mW for A0, R35c) is
-  above the 300 mW budget. With each SRAM at its stated power the block
-  takes 216.7 mW in A0 and 216.8 mW in B0 (``make power-budget``, R31c).
-  Both figures are estimates.
-- The clock arrival at the top was measured at SS only (section 2.2).
-- The last sign-off runs (R35c) miss setup at SS in both tops, hold by
-  0.3 ps in A0 and 4.0 ps in B0, and the 32 ps port register skew at the
-  hedge report and queue registers (47.8 ps in A0, 39.9 ps in B0). B0's run
-  of R35c was partial, and its deck DRC was not run on those layouts.
+  model's own Liberty power, so its block figure (539.5 mW for A0, R41) is above the
+  300 mW budget. With each SRAM at its stated power the block takes
+  221.1 mW in A0 and 221.3 mW in B0 (``make power-budget``, R41). Both figures are estimates.
+- A0 misses setup at SS by 0.3 ps from ``rq_tready`` into its ready-path
+  registers; B0 meets every setup and hold check (R41), but one of its
+  AXI4-Lite registers, ``u_axil.read_word[5]``, is clocked 73 ps after the
+  others' mean with 87 ps of clock slew (signoff/pending). The window of that
+  port is narrow: the chip should drive ``rq_tready`` with the budget of
+  section 3 and no more.
 - The deck DRC of the tops reports M4 width markers inside the slices'
   register files, where sign-off reads the SRAMs of the slice GDS without
   their pins. The slice's own run passes the deck over the same vias.
-- Flat timing across the hierarchy misses (signoff/pending, flat_timing).
-- Sign-off has not been run on the R35c hand-off views. The tops' abstracts
-  were read only by a timer, never by a router, and close M9 over the whole
-  die, supply pins included. The FF timing sessions choose their own
-  reference register, which may differ from the one named in the SDC
+- The hand-off views were built and checked from the clean checkout of the
+  release run R41 (``make handoff`` and ``make handoff-check`` pass there;
+  ``make handoff-check-bad`` passed on the same layouts in a working
+  build). Sign-off has not been run on the views. The tops' abstracts were
+  read only by a timer, never by a router, and close M9 over the whole die,
+  supply pins included. The FF timing sessions choose their own reference
+  register, which may differ from the one named in the SDC
   (runs/r17_handoff_views.rst).

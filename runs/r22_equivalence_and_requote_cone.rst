@@ -259,4 +259,42 @@ removed.
 Release run R41
 ===============
 
-@WHOLE@
+``make signoff`` from a clean checkout of commit 23a1425, started at
+22:08 and with every layout byte for byte equal to the working build's.
+Each whole run recorded its figures in runs/signoff.csv (``--record``), so
+the record check reads N/A. Verdict lines::
+
+    SIGNOFF PASS hda_slice: 28 passed; not applicable: frozen, antenna,
+      rebuilt, levels, faults, record
+    SIGNOFF OPEN hda_top_a0 (not signed off): 27 passed; open: drc, slack;
+      not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF FAIL hda_top_b0 (not signed off): 27 passed; failed: clocks;
+      open: drc; not applicable: frozen, antenna, rebuilt, faults, record
+
+=====================  ================  =========================  =========================
+Figure                 Slice             A0                         B0
+=====================  ================  =========================  =========================
+Setup, SS              +14.4 ps          -0.3 ps (2 ends)           +0.6 ps
+Hold, every mode       +8.2 ps           +4.8 ps                    +7.8 ps
+Port skew, clk         20.5 ps           19.3 ps                    23.3 ps
+Static drop VDD, VSS   0.79%, 0.87%      1.85%, 1.88%               1.83%, 1.86%
+Sign-off power         115.7 mW          539.5 mW                   539.6 mW
+Deck DRC               pass              934 M4.W.3 (pending)       886 M4.W.3 (pending)
+=====================  ================  =========================  =========================
+
+B0's clocks check failed at one register, which the partial runs of R41a
+had not looked at::
+
+    fail port_skew/func/SS/axil_clk: 0.073436 ns (at most 0.064),
+    u_axil.read_word[5]$_DFF_P_/CLK at 0.4527, mean 0.3793
+    fail slew/func/TT: 86.861 ps (at most 60), u_axil.read_word[5]$_DFF_P_/CLK
+
+It is new in R41, whose one layout change moved port buffers at global
+routing, after the clock tree; it was not examined further in this run and
+stands in signoff/pending with no fix tried. The project's own steps of
+``make signoff``: bump sources, scan shift, four-state, SLVT share, power
+budget (slice 46.8 mW, A0 top 33.7 mW and block 221.1 mW, B0 top 33.9 mW
+and block 221.3 mW), flat timing and the revision comparison pass; the
+clock tree check fails on the slice's budgets and the equivalence step on
+the tops' second step, both listed in signoff/pending. ``make handoff`` and
+``make handoff-check`` were run afterwards in the same checkout and pass.

@@ -107,6 +107,13 @@ R40c   854f933     A0 top        sign-off (whole)       -6.0      -41.0      +2.
 R40c   854f933     B0 top        sign-off (whole)       -13.7     -51.8      +5.2    n/a       886    n/a
 R40c   854f933     A0 flat       flat timing            -8.0      -34.4      +4.4    n/a       n/a    n/a
 R40c   854f933     B0 flat       flat timing            -13.1     -43.0      +5.1    n/a       n/a    n/a
+R41a   working     A0 top        sign-off (partial)     -0.3      -0.4       +4.8    n/a       n/a    n/a
+R41a   working     B0 top        sign-off (partial)     +0.6      0          +7.8    n/a       n/a    n/a
+R41    23a1425     slice         sign-off (whole)       +14.4     0          +8.2    0         0      n/a
+R41    23a1425     A0 top        sign-off (whole)       -0.3      -0.4       +4.8    n/a       934    n/a
+R41    23a1425     B0 top        sign-off (whole)       +0.6      0          +7.8    n/a       886    n/a
+R41    23a1425     A0 flat       flat timing            +0.9      0          +3.7    n/a       n/a    n/a
+R41    23a1425     B0 flat       flat timing            +0.8      0          +4.7    n/a       n/a    n/a
 R35c   4943655     A0 flat       flat timing            -63.7     -5,767     -6.6    n/a       n/a    n/a
 R35c   4943655     B0 flat       flat timing            -39.2     -1,644     -9.3    n/a       n/a    n/a
 =====  ==========  ============  =====================  ========  =========  ======  ========  =====  ===========

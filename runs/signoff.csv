@@ -25,19 +25,19 @@ hda_top_a0,bench_same_underlying_fills_per_kcycle,1000
 hda_top_a0,bench_same_underlying_two_input_fills_per_kcycle,1000
 hda_top_a0,bench_steady_end_ns,2584
 hda_top_a0,bench_steady_start_ns,1304
-hda_top_a0,cell_area_um2,12207.9
-hda_top_a0,core_area_um2,71472.6
+hda_top_a0,cell_area_um2,10401.2
+hda_top_a0,core_area_um2,64277.4
 hda_top_a0,die_area_um2,120208
 hda_top_a0,excepted_endpoints,28
-hda_top_a0,exceptions,13
-hda_top_a0,hold_slack_ns,-0.000259
+hda_top_a0,exceptions,14
+hda_top_a0,hold_slack_ns,0.004839
 hda_top_a0,max_delays_ns,0.64
 hda_top_a0,period_ns,0.64
-hda_top_a0,power_mw,534.602
-hda_top_a0,setup_slack_ns,-0.03609
+hda_top_a0,power_mw,539.488
+hda_top_a0,setup_slack_ns,-0.000317
 hda_top_a0,synth_cells,34944
-hda_top_a0,timed_endpoints,68992
-hda_top_a0,wire_length_um,789523
+hda_top_a0,timed_endpoints,72046
+hda_top_a0,wire_length_um,647228
 hda_top_b0,bench_cycles,6215
 hda_top_b0,bench_fills_per_kcycle,2000
 hda_top_b0,bench_requote_latency_cycles,12
@@ -45,16 +45,16 @@ hda_top_b0,bench_same_underlying_fills_per_kcycle,1000
 hda_top_b0,bench_same_underlying_two_input_fills_per_kcycle,1000
 hda_top_b0,bench_steady_end_ns,2584
 hda_top_b0,bench_steady_start_ns,1304
-hda_top_b0,cell_area_um2,11915.6
-hda_top_b0,core_area_um2,15541.7
+hda_top_b0,cell_area_um2,10450.8
+hda_top_b0,core_area_um2,64277.4
 hda_top_b0,die_area_um2,113013
 hda_top_b0,excepted_endpoints,28
-hda_top_b0,exceptions,13
-hda_top_b0,hold_slack_ns,0.001884
+hda_top_b0,exceptions,14
+hda_top_b0,hold_slack_ns,0.007761
 hda_top_b0,max_delays_ns,0.64
 hda_top_b0,period_ns,0.64
-hda_top_b0,power_mw,535.386
-hda_top_b0,setup_slack_ns,-0.0558
-hda_top_b0,synth_cells,35275
-hda_top_b0,timed_endpoints,68992
-hda_top_b0,wire_length_um,740414
+hda_top_b0,power_mw,539.632
+hda_top_b0,setup_slack_ns,0.000619
+hda_top_b0,synth_cells,34944
+hda_top_b0,timed_endpoints,72044
+hda_top_b0,wire_length_um,668452

@@ -12,99 +12,115 @@ differ only in the top floorplan.
 
 ![Routed A0 top level: four slices around the central band, north strip above](doc/images/hda_top_a0.png)
 
-The design is **not signed off**. Every level is routed to GDS. The slice
-passes its whole sign-off run (SIGNOFF PASS, run R34d). The tops now meet
-their 2% static drop share (R35c). A0's whole run reads SIGNOFF FAIL on the
-port skew of eight hedge report registers, which is now listed as pending.
-Both tops miss setup at SS, at the requote port and inside the hedge
-monitor. These misses, and the deck's M4 width markers inside the slices'
-register files, which sign-off reads without the register files' pins,
-stand in [signoff/pending](signoff/pending). The RTL is frozen at commit
-683b6c5 (doc/plan.rst, RTL freeze). One change was made after the freeze,
-for a reason from a report, and is listed there: the clock root select is
-built from kit cells. The top outlines were enlarged after the freeze for
-B0's band, with the RTL unchanged.
+## Status: release candidate R41, release 1.0 not declared
+
+The release candidate is commit 23a1425. Its figures come from one
+`make signoff` run from a clean checkout of that commit (run R41, verdict
+lines in
+[runs/r22_equivalence_and_requote_cone.rst](runs/r22_equivalence_and_requote_cone.rst)).
+Later commits change records and documents only. Release 1.0 is not
+declared: that run found a clock fault at one AXI4-Lite register of B0,
+which has had no fix yet (below).
+
+| Level | Verdict of `signoff run` | Open or failed items |
+|---|---|---|
+| `hda_slice` | SIGNOFF PASS | none |
+| `hda_top_a0` | SIGNOFF OPEN | setup -0.3 ps at SS at 2 ends from `rq_tready`; deck rule M4.W.3 (934 markers, 'tool:') |
+| `hda_top_b0` | SIGNOFF FAIL | clocks: port skew and clock slew at one register, `u_axil.read_word[5]` (listed in signoff/pending after the run); deck rule M4.W.3 (886 markers, 'tool:') |
+
+**Signed off:** the slice `hda_slice` (SIGNOFF PASS, 28 checks passed). Both tops
+pass every other sign-off check: function, bench, coverage, mutants,
+equivalence, structure, crossings, constraints, electrical limits, routing,
+LVS, static drop, power and goals, and A0 passes clocks and port skew.
+
+**Not signed off:** the tops `hda_top_a0` and `hda_top_b0`. Every remaining item stands in
+[signoff/pending](signoff/pending) with its best figure and the reason:
+
+- B0's clocks: `u_axil.read_word[5]` is clocked 73.4 ps after the mean of the
+  AXI4-Lite port registers (limit 64 ps), with 86.9 ps of clock slew at its
+  pin (limit 60 ps). It appeared in R41, whose one change moved port buffers
+  to their pins at global routing, after the clock tree; the legalizer that
+  placed them may have moved this register off its leaf. No fix has been
+  tried; the likely one is to move the buffers before the tree.
+- Setup at SS from `rq_tready` into its ready-path registers (A0 -0.3 ps at
+  2 ends; B0 meets it by 0.6 ps; every other setup and hold check passes at
+  both tops). Four
+  attempts are recorded: the clock root and port registers at the mean
+  arrival (R31, R34), the clock distribution planned for a 400 ps mean
+  arrival (R37 to R39), and the ready cone kept out of hold repair's reach
+  in three forms (R40b). The window between setup at SS and hold at FF is
+  126 to 136 ps of SS path against at least 53.5 ps of FF path, and each
+  attempt moved the miss between its ends rather than widening it.
+- Deck rule M4.W.3 at both tops (A0 934, B0 886 markers), a 'tool:' row: every
+  marker lies inside an SRAM nested in a slice, on the slice's own M4 to M5
+  power via over the SRAM's M4 rail, where sign-off reads the SRAM inside
+  the slice's GDS as empty. The slice's own run, which checks the deck over
+  the same vias with the SRAM's pins drawn, passes; drawing the pins into the
+  slice GDS was tried (R36c, R36d) and made sign-off judge the kit's pin
+  geometry instead. The row was read again on sign-off 1.6d in R40.
+- The project's own checks that do not pass, each listed in
+  signoff/pending: the slice's clock tree against its plan's
+  budgets (`make clock-tree`: mean arrival 206.1 ps and spread 36.8 ps at
+  SS from its pin, against about 200 ps and 30 ps; each top and the flat
+  view pass, with the mean at the top's port registers at 385.4 ps in A0
+  and 372.0 ps in B0 against 400 ps), and the second equivalence step at
+  the tops (`make equiv-top-a0`, `equiv-top-b0`: the placed netlist against
+  the RTL passes; the last netlist against the placed one ends undecided on
+  the clock tree's 256 copies of the top's clock gates, while sign-off's own
+  equivalence check passes at both tops). `make signoff` therefore ends with
+  these two steps failed.
 
 ## Targets and results
 
-The table below holds the specification's targets against the latest
-measured figures. Runs are recorded in [runs/](runs/runs.rst). A0's figures
-come from its whole sign-off run R35c and B0's from the partial run R35c
-(slack, clocks, drop, LVS and routing) on the same commit, with the bench,
-coverage and mutant figures from A0's run, and the slice's from its whole
-run R34d on its layout, unchanged since commit 5b7afa4, unless another run
-is named (runs/r15_clock_root_and_port_registers.rst).
+Each figure is from the release run R41 at commit 23a1425 unless
+another run is named. Runs are listed in [runs/](runs/runs.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Fill throughput, workload | at least 2000 fills per 1000 cycles | 2000 | bench `test=workload`, R35c |
-| Fill to first requote, uncontended | at most 14 cycles | 12 | bench, R35c |
-| Fills on one underlying | accumulate in consecutive cycles (1000 per 1000 cycles) | 1000 | bench `test=same_underlying`, R35c |
-| Setup at 640 ps, SS, 5% OCV, 19 ps | no negative slack | slice +14.8 ps; A0 -36.1 ps; B0 -53.5 ps | R34d, R35c |
-| Hold with 8 ps, SS and FF | no negative slack | slice +8.6 ps; A0 -0.3 ps (`rq_tready`, shift mode); B0 -4.0 ps (AXI4-Lite inputs, FF) | R34d, R35c |
-| Clock port skew | 32 ps | slice 11.8 ps (R29, on the same slice layout); A0 47.8 ps at 8 hedge report registers; B0 39.9 ps at 9 hedge queue registers | R35c |
-| SLVT share | at most 28% of cells | slice 14.1%, A0 chip 13.9%, B0 chip 12.6% | `make slvt-share`, R35c |
-| Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.87% (R29, on the same slice layout); A0 top 1.83% and 1.85%; B0 top 1.81% and 1.84% (at the bump feed points) | R35c |
-| Power at the SS workload | 300 mW (66 mW per slice, 36 mW top) | with each SRAM at its stated power: slice 46.0 mW, A0 top 32.6 mW and block 216.7 mW, B0 top 32.8 mW and block 216.8 mW (R31c); sign-off's figure, with the SRAM models' Liberty power on top: slice 114.9 mW, A0 534.6 mW | `make power-budget`, R31c; sign-off, R35c |
-| Top utilization, placed | B0 at most 70% of its rows | A0 48.5%, B0 69.3% | floorplan check, R35c |
-| Router DRC, deck DRC, LVS | none | router: slice 0, A0 0, B0 4 markers left by the routed repair (sign-off routing check passes); deck DRC: slice pass, A0 986 M4 width markers inside the slices' register files (pending, 'tool:'), B0 not run on these layouts; LVS: slice and A0 pass, B0 pass | R34d, R35c |
-| Coverage | 90% of lines and branches | 100% and 100% | R35c sign-off, A0 |
-| Mutants | sign-off bars | 90% (27 of 30), control 95% (19 of 20); four survivors that no port sees in functional mode | R36b sign-off, A0 (runs/r19_mutant_survivors.rst) |
+| Fill throughput, workload | at least 2000 fills per 1000 cycles | 2000 | bench `test=workload`, R41 |
+| Fill to first requote, uncontended | at most 14 cycles | 12 | bench, R41 |
+| Fills on one underlying | accumulate in consecutive cycles (1000 per 1000 cycles) | 1000 | bench `test=same_underlying`, R41 |
+| Setup at 640 ps, SS, 5% OCV, 19 ps | no negative slack | slice +14.4 ps; A0 -0.3 ps (2 ends, `rq_tready`); B0 +0.6 ps | R41 |
+| Hold with 8 ps, SS and FF | no negative slack | slice +8.2 ps; A0 +4.8 ps; B0 +7.8 ps | R41 |
+| Clock port skew | 32 ps | slice 20.5 ps; A0 19.3 ps; B0 23.3 ps on clk; 73.4 ps on axil_clk at one register against 64 ps (fails) | R41 |
+| Mean clock arrival at the top's port registers, SS | about 400 ps (clock plan) | A0 385.4 ps, B0 372.0 ps; slice insertion 206.1 ps (plan about 200 ps), spread 36.8 ps (plan about 30 ps) | `make clock-tree`, R41 layouts |
+| Flat timing across the hierarchy | no negative slack | pass: worst setup A0 +0.9 ps, B0 +0.8 ps; worst hold A0 +3.7 ps, B0 +4.7 ps | `make flat-timing`, R41 |
+| SLVT share | at most 28% of cells | slice 14.2%, A0 chip 14.8%, B0 chip 14.6% | `make slvt-share`, R41 |
+| Static IR drop | 3% per rail (1% slice, 2% top) | slice 0.79% and 0.87%; A0 top 1.85% and 1.88%; B0 top 1.83% and 1.86% (VDD and VSS, at the bump feed points) | R41 |
+| Power at the SS workload | 300 mW (66 mW per slice, 36 mW top) | with each SRAM at its stated power: slice 46.8 mW, A0 top 33.7 mW and block 221.1 mW, B0 top 33.9 mW and block 221.3 mW; sign-off's figure, with the SRAM models' Liberty power on top: slice 115.7 mW, A0 539.5 mW, B0 539.6 mW | `make power-budget` and sign-off, R41 |
+| Top utilization, placed | B0 at most 70% of its rows | A0 67.2%, B0 67.0% | floorplan check, R41 layouts |
+| Outline | at most the RTL freeze's (slice 21,666, A0 120,209, B0 113,014 um2) | met (goals check passes at every level) | sign-off goals, R41 |
+| Router DRC, deck DRC, LVS | none | router 0 at every level; deck: slice pass, A0 934 and B0 886 M4.W.3 markers inside the slices' register files (pending, 'tool:'); LVS pass at every level | R41 |
+| Equivalence with the RTL | proved | slice: both steps pass; tops: placed netlist passes, last against placed undecided (pending); sign-off's check passes at every level | `make equiv-*` and sign-off, R41 |
+| Scan | every chain shifts | pass at every level | `make scan-shift`, R41 |
+| Coverage | 90% of lines and branches | 100% and 100% | sign-off, R41, A0 |
+| Mutants | sign-off bars | A0 90% (27 of 30), control 95% (19 of 20); slice 93.3% and 90% | sign-off, R41 |
 
-Cell counts at the latest synthesis are 38,446 per slice (planned 72,000).
-The slice is at the largest window (W = 16), so its count stands as
-measured.
+Cell counts at the latest synthesis are 38,446 per slice (planned 72,000)
+and 34,944 at the top. The slice is at the largest window (W = 16), so its
+count stands as measured.
 
-## Open items
+## Other open items and weaknesses
 
-- The requote port window. `rq_tready` keeps 224 ps inside the block,
-  counted from the register nearest the mean clock arrival with no
-  common-path credit. With a mean arrival of about 626 ps at SS, the early
-  and late clock spreads of the reference and of the capture register leave
-  a window of about 2 ps for the path between the setup and the hold limit
-  (runs/r15_clock_root_and_port_registers.rst). The ready-path registers now
-  sit at the mean, hold is met and setup misses by 34.4 ps in A0. A window
-  of 40 ps needs the mean arrival near 480 ps, which takes a faster path
-  from the `clk` pin (its first buffer stands 137 um away, past the channel
-  between the south slices, which has no rows), a shallower distribution to
-  the slices' pins and a shallower slice tree.
-- Setup inside the top at SS, down to -36.1 ps in A0 from the hedge lanes'
-  valid flags into the queue entries' clock gate enables. B0 misses at 727
-  endpoints in all, and has no whole run on the R35c layouts (its deck DRC,
-  bench and electrical checks last ran whole in R34d, before the grid).
-- Port skew at hedge monitor registers: A0 at eight report registers behind
-  the report clock gate (47.8 ps against 32 ps), B0 at nine queue registers
-  behind `hr_tready` (39.9 ps). The banks moved between the bump columns for
-  the drop, the monitor lanes spread along the band, and within that gate's
-  branch the tree stage found no net that sets these registers' leaves
-  nearer the mean.
-- Deck DRC: the M4 width markers at the tops all lie inside the slices'
-  register files, on the slice's own vias over their M4 rails. Sign-off
-  reads the SRAMs inside the slice's GDS without their LEF pins, so these
-  rows are pending with a 'tool:' reason, and the slice's own run, which
-  passes the deck over the same vias, stands in for them. The A0 run of
-  R35c, on sign-off 1.6d, read them again. B0's deck was not run on the
-  R35c layouts.
+- Four mutant survivors in A0's draw (sign-off's bar is met, 90% and 95%):
+  the slice's clock gates held open, the Greeks banks' chip enable held on,
+  the epoch armed flag and the AXI4-Lite clock select's scan input. No port
+  sees any of them in functional mode from a reset
+  (runs/r19_mutant_survivors.rst gives the cycle-by-cycle cases).
 - Power: sign-off adds each SRAM's stated power to the fake SRAM model's
   own Liberty power (about 69 mW per slice against the 31 mW stated), so
-  its block figure (535 mW) is over the 300 mW budget. With each SRAM at
-  its stated power (`make power-budget`, last run on R31c) every budget is
-  met. The static drop of R35c passes with sign-off's larger figures.
-- Flat timing across the hierarchy misses at `rq_tready` and on the
-  requote output in B0, with port budgets counted from the top's port
-  registers (signoff/pending, flat_timing, on the R35c layouts,
-  runs/r18_flat_timing_and_clock_tree.rst).
-- Clock arrivals miss the budgets of `make clock-tree`: the slice's mean
-  arrival is 259 ps at SS from its pin and its spread 68 ps, and the top's
-  port registers see a mean of 621 ps in A0 and 516 ps in B0
-  (signoff/pending, clock_tree).
-- Four mutant survivors in A0's draw: the slice's clock gates held open, the
-  Greeks banks' chip enable held on, the epoch armed flag and the AXI4-Lite
-  clock select's scan input. No port sees any of them in functional mode
-  from a reset. Two reach data outputs only after a shift-mode session,
-  while their valid is low (runs/r19_mutant_survivors.rst).
-- CI routes every level and runs the routed repair; it takes about an hour
-  on this machine, against an aim of 30 minutes.
+  its block figure (539.5 mW for A0) is over the 300 mW budget. With each
+  SRAM at its stated power (`make power-budget`) every budget is met. Both
+  figures rest on the kit's typical-only SRAM views and are estimates.
+- The `rq_tready` window is narrow at both tops. B0 meets it with 0.6 ps
+  to spare, and the routed result moved by several picoseconds between
+  runs whose changes were elsewhere (R39 to R41).
+- CI routes every level and runs the routed repair. Its time was not
+  measured again on this machine in this release; the last measured run
+  took about an hour, against an aim of 30 minutes.
+- The hand-off views are built by `make handoff` and checked by `make
+  handoff-check`, but sign-off has not been run on them, and the tops'
+  abstracts have been read by a timer only (doc/integration.rst).
 
 ## Building and testing
 
@@ -115,37 +131,43 @@ every level, the sign-off checks of constraints, macros, supplies, routing
 and slack on the routed levels, the equivalence of each level's last netlist
 with the RTL, the early sign-off runs on the placed layouts, the floorplan
 check, and the project's own scan, SLVT, flat timing and clock tree checks,
-each with a run on a bad input that must fail. Other targets:
+each with a run on a bad input that must fail. A check of the project's own
+that fails while signoff/pending lists it is printed as open. Other targets:
 
 | Target | Result |
 |---|---|
 | `make slice-final slice-views slice-gds` | Routed slice, its LEF abstract and Liberty views at SS, TT and FF, and GDS |
 | `make top-a0-final top-b0-final` | Both tops routed to GDS |
-| `make signoff` | Every level to GDS, a whole sign-off run at each level, then the own checks |
+| `make signoff` | Every level to GDS, a whole sign-off run at each level with its figures recorded in runs/signoff.csv, then the own checks |
+| `make handoff`, `make handoff-check`, `make handoff-check-bad` | The hand-off views of the slice, A0 and B0 in build/handoff, their checks as integration uses them, and the checks' runs on bad views |
 | `make bench-sim` | Every bench run in the four-state simulator |
 | `make bench-bad` | The backpressure run on copies of the RTL with one AXI4-Lite register clock gate held open, each of which must fail |
 | `make scan-shift` | A pattern through every scan chain of every level's last netlist |
 | `make four-state` | No control output unknown after reset, at both levels |
 | `make slvt-share`, `make power-budget`, `make flat-timing` | SLVT share and utilization, power against the plan's budgets, flat timing across the hierarchy |
 | `make clock-tree` | Clock insertion delay and spread of the slice, each top and the flat view at SS, TT and FF, against the clock budgets |
-| `make equiv-slice equiv-top-a0 equiv-top-b0` | Last netlists proved equal to the RTL |
+| `make equiv-slice equiv-top-a0 equiv-top-b0` | Each level in two steps: the placed netlist against the RTL, then the last netlist against the placed one |
+| `make equiv-bad`, `make equiv-layout-bad` | One flop's D and SI swapped in a copy of the placed and of the last slice netlist, each of which must fail |
 | `make revisions-compare` | B0 against A0: outline, pins, slice placements, and the slice layout and abstract in both tops (runs/r16_revision_compare.rst) |
 | `make pin-map`, `make pin-map-bad` | The pin map of both revisions from their routed DEF, and its run on a die with a pin off every edge, which must fail |
 
 The project needs the installed sign-off command `signoff` (configured in
-signoff/), the ASAP7 platform under `$FLOW_HOME`, OpenROAD for pictures and
-the floorplan and SLVT checks, KLayout for the GDS merge, and the
-implementation tools named in [tools/README.rst](tools/README.rst), which also
-says which tool runs each step. `build/` holds every generated file and is
-never committed.
+signoff/), which is the project's sign-off: only SIGNOFF PASS is signed off.
+It also needs the ASAP7 platform under `$FLOW_HOME`, OpenROAD for pictures
+and the floorplan and SLVT checks, KLayout for the GDS merge, and the
+implementation tools named in [tools/README.rst](tools/README.rst), which
+also says which tool runs each step. `build/` holds every generated file and
+is never committed. Where the project's own check stands in for an item that
+sign-off cannot judge (the 'tool:' rows of signoff/pending), the README and
+the row name it.
 
 ## Documents
 
 | Document | Content |
 |---|---|
-| [doc/plan.rst](doc/plan.rst) | Structure, pipeline, clocking, resets, modes, floorplan, budgets, power and the RTL freeze |
+| [doc/plan.rst](doc/plan.rst) | Structure, pipeline, clocking, resets, modes, floorplan, clock distribution, budgets, power and the RTL freeze |
 | [doc/interface.rst](doc/interface.rst) | Ports, data formats, registers, function and ordering rules |
 | [doc/integration.rst](doc/integration.rst) | Revisions, clock latency, port budgets, resets, bumps and drop shares, views and open items for chip integration |
 | [doc/pin_map.rst](doc/pin_map.rst) | Pin groups per edge of A0 and B0, generated by `make pin-map` |
-| [doc/design_review.rst](doc/design_review.rst) | Review findings of the plan and the tests that cover them |
+| [doc/design_review.rst](doc/design_review.rst) | Review findings of the plan and of the clock distribution, and the tests that cover them |
 | [runs/runs.rst](runs/runs.rst) | Table of runs and their records |
