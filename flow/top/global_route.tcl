@@ -79,7 +79,27 @@ foreach bterm [$block getBTerms] {
   lappend far_ports [$bterm getName]
 }
 puts "Input port buffers moved to their pins: [llength $far_ports] ($far_ports)"
+
+# The tree is built by now, so only the moved buffers may move in this
+# legalization. Left free, the legalizer made room for them by displacing
+# other cells, and one clock sink left its leaf: u_axil.read_word[5] went
+# 137 um north of its clock gate and read 86.9 ps of clock slew (B0, R41).
+set moved {}
+foreach port $far_ports {
+  set net [[$block findBTerm $port] getNet]
+  lappend moved [[lindex [$net getITerms] 0] getInst]
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $moved} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
