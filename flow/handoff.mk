@@ -234,8 +234,10 @@ handoff-check: $(foreach l,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(l)/MANIFEST.json)
 
 # Each check must reject its bad input, with the fault named:
 #   pins   A0's abstract with rq_tvalid turned into an input
-#   gds    A0's GDS with the top's VIA_VIA56 merged into the slice's cell,
-#          and with two structures of that name
+#   gds    A0's GDS with one of the top's via cells merged into the slice's
+#          cell of the same name, and with two structures of that name; the
+#          case script reports which via it took, since the top's vias
+#          follow its routing
 #   views  A0's SS view with its clk pin renamed
 handoff-check-bad: HANDOFF_CHECK_LOGS = $(HANDOFF_BAD_DIR)/logs
 
@@ -244,21 +246,26 @@ handoff-check-bad: $(HANDOFF_DIR)/a0/MANIFEST.json $(HANDOFF_DIR)/slice/MANIFEST
 	awk '/^ *PIN rq_tvalid$$/ { pin = 1 } pin && /DIRECTION OUTPUT/ { sub(/OUTPUT/, "INPUT"); pin = 0 } { print }' \
 	  $(HANDOFF_DIR)/a0/hda_top.lef > $(HANDOFF_BAD_DIR)/a0/hda_top.lef
 	! cmp -s $(HANDOFF_DIR)/a0/hda_top.lef $(HANDOFF_BAD_DIR)/a0/hda_top.lef
-	$(PYTHON_EXE) tests/cases/gds_name_clash.py merge $(HANDOFF_DIR)/a0/hda_top.gds $(HANDOFF_BAD_DIR)/a0/merge.gds hda_top_
-	$(PYTHON_EXE) tests/cases/gds_name_clash.py duplicate $(HANDOFF_DIR)/a0/hda_top.gds $(HANDOFF_BAD_DIR)/a0/duplicate.gds hda_top_
+	$(PYTHON_EXE) tests/cases/gds_name_clash.py merge $(HANDOFF_DIR)/a0/hda_top.gds $(HANDOFF_BAD_DIR)/a0/merge.gds hda_top_ \
+	  > $(HANDOFF_BAD_DIR)/a0/merge.txt && cat $(HANDOFF_BAD_DIR)/a0/merge.txt
+	$(PYTHON_EXE) tests/cases/gds_name_clash.py duplicate $(HANDOFF_DIR)/a0/hda_top.gds $(HANDOFF_BAD_DIR)/a0/duplicate.gds hda_top_ \
+	  > $(HANDOFF_BAD_DIR)/a0/duplicate.txt && cat $(HANDOFF_BAD_DIR)/a0/duplicate.txt
 	sed 's/pin("clk")/pin("clk_moved")/' $(HANDOFF_DIR)/a0/hda_top_SS.lib > $(HANDOFF_BAD_DIR)/a0/hda_top_SS.lib
 	! cmp -s $(HANDOFF_DIR)/a0/hda_top_SS.lib $(HANDOFF_BAD_DIR)/a0/hda_top_SS.lib
-	@failed=0; \
+	@merged=$$(sed -n 's/.* now named \([^ ]*\) (merge)$$/\1/p' $(HANDOFF_BAD_DIR)/a0/merge.txt); \
+	duplicated=$$(sed -n 's/.* now named \([^ ]*\) (duplicate)$$/\1/p' $(HANDOFF_BAD_DIR)/a0/duplicate.txt); \
+	[ -n "$$merged" ] && [ -n "$$duplicated" ] || { echo "the bad GDS cases named no via"; exit 1; }; \
+	failed=0; \
 	$(call handoff_pins,a0,$(HANDOFF_BAD_DIR)/a0/hda_top.lef,$(HANDOFF_DIR)/a0/hda_top.v,$(HANDOFF_DIR)/a0/hda_top.pg.v) \
 	[ $$failed -eq 1 ] && grep -q '^FAIL  pins a0: signal pin rq_tvalid is INPUT in the abstract and output in the netlist' \
 	  $(HANDOFF_CHECK_LOGS)/pins_a0.log || exit 1; \
 	failed=0; \
 	$(call handoff_gds,a0,$(HANDOFF_BAD_DIR)/a0/merge.gds) \
-	[ $$failed -eq 1 ] && grep -q "^FAIL  gds a0: the top's cell VIA_VIA56 takes the name of a cell of hda_slice" \
+	[ $$failed -eq 1 ] && grep -qx "FAIL  gds a0: the top's cell $$merged takes the name of a cell of hda_slice" \
 	  $(HANDOFF_CHECK_LOGS)/gds_a0.log || exit 1; \
 	failed=0; \
 	$(call handoff_gds,a0,$(HANDOFF_BAD_DIR)/a0/duplicate.gds) \
-	[ $$failed -eq 1 ] && grep -q '^FAIL  gds a0: two structures are named VIA_VIA56' \
+	[ $$failed -eq 1 ] && grep -qx "FAIL  gds a0: two structures are named $$duplicated" \
 	  $(HANDOFF_CHECK_LOGS)/gds_a0.log || exit 1; \
 	failed=0; \
 	$(call handoff_views,a0,SS,$(HANDOFF_DIR)/a0/hda_top.lef,$(HANDOFF_BAD_DIR)/a0/hda_top_SS.lib) \
