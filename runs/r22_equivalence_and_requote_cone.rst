@@ -22,12 +22,10 @@ copies each clock gate once for every cluster of up to 20 of its registers:
 the slice's last netlist holds 709 clock gate cells against 66 after
 placement. ``make equiv-slice`` compared the last netlist with the RTL in
 one job, with free registers. On the R39 slice it ended with no answer
-after 719 s::
-
-    Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a
-    relation used up its share at 717 s; no-proof no relation between the
-    registers was found
-    diagnosis: 9077 registers have no partner
+after 719 s: the search for a relation between the registers used up its
+share of the budget at 717 s without finding one, and 9077 registers were
+left without a partner (the checker's own lines are kept with the job
+files under tools/).
 
 The same job with the tool's options for clock gate copies (copies taken as
 enables, cloned gates allowed) also ended with no answer. A check that
@@ -62,20 +60,17 @@ constants.
 After (R40, slice)
 ------------------
 
-============================  =================================  ======
-Job                           Verdict                            Time
-============================  =================================  ======
-slice, placed against RTL     EQUIVALENT (exit 0), mode replace  13 s
-slice, last against placed    EQUIVALENT (exit 0), mode strict   2 s
-============================  =================================  ======
+============================  =============================================  ======
+Job                           Result                                         Time
+============================  =============================================  ======
+slice, placed against RTL     equivalent, free registers, one-way power-up   13 s
+slice, last against placed    equivalent, registers paired from frame one    2 s
+============================  =============================================  ======
 
 The new bad case, ``make equiv-layout-bad``, swaps the D and SI pins of the
 flop of ``u_control.stage_valid[10]`` in a copy of the last slice netlist.
-Step 2 does not pass on it (exit 2) and names that flop's data as the one
-point that differs::
-
-    points that differ, with registers paired by name or behaviour (1):
-    u_control.stage_valid[10]$_SDFF_PP0_:data
+Step 2 does not pass on it (no answer) and names that flop's data input,
+``u_control.stage_valid[10]$_SDFF_PP0_``, as the one point that differs.
 
 Once it has found a difference the tool no longer takes the gate copies as
 their gate, so the verdict is "no answer" rather than "not equivalent"; the

@@ -114,6 +114,15 @@ R41    23a1425     A0 top        sign-off (whole)       -0.3      -0.4       +4.
 R41    23a1425     B0 top        sign-off (whole)       +0.6      0          +7.8    n/a       886    n/a
 R41    23a1425     A0 flat       flat timing            +0.9      0          +3.7    n/a       n/a    n/a
 R41    23a1425     B0 flat       flat timing            +0.8      0          +4.7    n/a       n/a    n/a
+R42    8d26bc7     A0 top        sign-off (partial)     -3.5      -21.0      +5.2    n/a       n/a    n/a
+R42    8d26bc7     B0 top        sign-off (partial)     -12.6     -24.2      +3.3    n/a       n/a    n/a
+R43    working     A0 top        sign-off (partial)     -9.9      -144.8     +4.2    n/a       n/a    n/a
+R43    working     B0 top        sign-off (partial)     -1.4      -4.5       +7.5    n/a       n/a    n/a
+R44    8d26bc7     slice         sign-off (whole)       +14.4     0          +8.2    0         0      n/a
+R44    8d26bc7     A0 top        sign-off (whole)       -3.5      -21.0      +5.2    n/a       934    n/a
+R44    8d26bc7     B0 top        sign-off (whole)       -12.6     -24.2      +3.3    n/a       886    n/a
+R44    8d26bc7     A0 flat       flat timing            -1.7      -4.2       +4.5    n/a       n/a    n/a
+R44    8d26bc7     B0 flat       flat timing            -10.2     -11.0      +4.0    n/a       n/a    n/a
 R35c   4943655     A0 flat       flat timing            -63.7     -5,767     -6.6    n/a       n/a    n/a
 R35c   4943655     B0 flat       flat timing            -39.2     -1,644     -9.3    n/a       n/a    n/a
 =====  ==========  ============  =====================  ========  =========  ======  ========  =====  ===========
@@ -148,3 +157,4 @@ Records
 - r18_flat_timing_and_clock_tree.rst: clock arrivals at every level and flat, the flat check's port reference, the slices' scan inputs in functional mode and flat timing on R35c
 - r21_clock_distribution.rst: the clock distribution planned by hand at both levels (R37), the drivers over the straps, the AXI4-Lite chain and the requote window (R38, R39)
 - r22_equivalence_and_requote_cone.rst: equivalence in two steps, the requote ready cone kept from hold repair, the abstract's drawn M5 shapes and the release run (R40)
+- r23_port_buffer_legalization.rst: B0's AXI4-Lite register off its clock leaf (R42), the ready window and its SLVT padding (R43), a third attempt at the slice's clock budgets (R42s) and the release run (R44)
