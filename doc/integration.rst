@@ -22,19 +22,19 @@ below (implementation specification, section RTL freeze).
 Layout     Outline (um)         Area (um2)   Content
 =========  ===================  ===========  ================================================
 A0 top     355.320 x 338.310    120,208.3    Four slices, the band and a north strip
-B0 top     355.320 x 318.060    113,013.1    A0 less the north strip
+B0 top     355.320 x 317.790    112,917.1    A0 less the north strip
 Slice      160.488 x 135.000    21,665.9     ``u_slice0`` to ``u_slice3`` in each top
 =========  ===================  ===========  ================================================
 
-B0 is A0 less a north strip of 20.250 um, which is 6% of A0's height in
-whole rows. The strip in A0 has no rows, so the top logic of A0 is placed
+B0 is A0 less a north strip of 20.520 um, which is 6% of A0's height
+rounded up to whole rows. The strip in A0 has no rows, so the top logic of A0 is placed
 and clocked as in B0. Both revisions are built from the same RTL and contain
 the same slice layout. The die keeps its width, its slice positions and the
 coordinates of every west, east and south pin. The north pins keep their
 order and x offsets on the lowered north edge.
 
 ``make revisions-compare`` checks these rules on the final DEF and GDS of
-both revisions, and checks that the slice cell in both GDS files and the
+both revisions, holds B0 to at most 94% of A0's height, and checks that the slice cell in both GDS files and the
 slice abstract that both were merged with are the slice's own.
 
 Clocks

@@ -262,10 +262,11 @@ by far (see runs/). West and east pins lie at the ends of the
 band, clear of the strip. South pins sit around the channel and in front of
 the south slices, and north pins along the north edge over the columns.
 
-B0 removes the north strip. The strip is 20.250 um high, which is 6% of A0's
-height rounded to whole rows of 0.27 um. The revision comparison
-(``make revisions-compare``) reads the strip height from the sentence before,
-so that the figure is stated once. The die keeps its width, its south, west
+B0 removes the north strip. The strip is 20.520 um high, which is 6% of A0's
+height rounded up to whole rows of 0.27 um, so B0 is at most 94% of A0's
+height. The revision comparison (``make revisions-compare``) holds B0 to that
+94% and reads the strip height from the sentence before, so that the figure
+is stated once. The die keeps its width, its south, west
 and east pins and its slice positions, and the north pins keep their order
 and x offsets on the lowered edge. The band is sized in A0 so that B0 holds
 all top logic, placed and repaired, at no more than 70% of its rows and
@@ -276,7 +277,7 @@ edges, and widens the die in steps of the macro grid until the estimate is
 62% or less. The first estimate counted the band's whole area against the
 cells as synthesized, and B0's placed rows came out 95.6% full (run R21),
 which left no room for the clock tree's hold repair and overflowed global
-routing. The band grew from 36.72 um to 48.06 um.
+routing. The band is 47.79 um high.
 
 The first estimate was a slice of about 181 x 152 um (72,000 cells at about
 0.13 um2, 9% for scan flip-flops and 6,950 um2 of macros at 62%) and a die of
@@ -314,7 +315,7 @@ Level      Width (um)  Height (um)  Area (um2)
 =========  ==========  ===========  ============
 Slice      160.488     135.000      21,665.9
 A0 top     355.320     338.310      120,208.3
-B0 top     355.320     318.060      113,013.1
+B0 top     355.320     317.790      112,917.1
 =========  ==========  ===========  ============
 
 Timing plan

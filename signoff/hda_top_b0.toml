@@ -185,16 +185,17 @@ output_ns = [0.0, 2.0]
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
-# 355.320 x 318.060 um, as the floorplan reached it once the band was sized for
-# B0's placed rows (342.360 x 306.720 um at the RTL freeze)
+# 355.320 x 317.790 um, as the floorplan reached it once the band was sized for
+# B0's placed rows and the strip was rounded up to whole rows
+# (342.360 x 306.720 um at the RTL freeze)
 [[goal]]
 figure = "die_width_um"
 max    = 355.320
 
 [[goal]]
 figure = "die_height_um"
-max    = 318.060
+max    = 317.790
 
 [[goal]]
 figure = "die_area_um2"
-max    = 113013.08
+max    = 112917.15

@@ -17,6 +17,9 @@ from itertools import zip_longest
 import klayout.db as db
 
 STRIP_SENTENCE = re.compile(r"The strip is (\d+\.\d+) um high")
+
+# B0 leaves a strip of at least 6% of A0's height
+B0_HEIGHT_SHARE = Decimal("0.94")
 SLICES = ["u_slice0", "u_slice1", "u_slice2", "u_slice3"]
 SLICE_LINE = re.compile(r"^\s*- (u_slice\d+) (\S+) \+ (FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+) ;$")
 
@@ -326,6 +329,10 @@ def compare(args):
     if a0.die[:2] != b0.die[:2]:
         faults.append(f"the die origins differ: A0 {a0.die[:2]}, B0 {b0.die[:2]}")
     row("outline width (um)", a0.microns(a0_width), b0.microns(b0_width), faults)
+    row(f"outline height (um), at most {B0_HEIGHT_SHARE} of A0", a0.microns(a0_height), b0.microns(b0_height),
+        [] if b0_height <= B0_HEIGHT_SHARE * a0_height else
+        [f"B0 is {b0.microns(b0_height)} um high, more than {B0_HEIGHT_SHARE} of A0's "
+         f"{a0.microns(a0_height)} um ({a0.microns(B0_HEIGHT_SHARE * a0_height)} um)"])
     row(f"outline height (um), strip {strip}", a0.microns(a0_height), b0.microns(b0_height),
         [] if b0_height == a0_height - strip_units else
         [f"B0 is {b0.microns(b0_height)} um high, where A0's {a0.microns(a0_height)} um less the strip gives "

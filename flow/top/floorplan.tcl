@@ -8,6 +8,7 @@ source [file join [file dirname [info script]] bumps.tcl]
 
 proc snap {value step} { return [expr {round($value / $step) * $step}] }
 proc snap_down {value step} { return [expr {floor($value / $step + 1e-6) * $step}] }
+proc snap_up {value step} { return [expr {ceil($value / $step - 1e-6) * $step}] }
 proc master_size {name} {
   set master [[ord::get_db] findMaster $name]
   if {$master eq "NULL"} {
@@ -67,6 +68,8 @@ set macro_area [expr {2 * $param_w * $param_h + 4 * $bank_w * $bank_h}]
 # its utilization limit or the band would not hold the parameter tables.
 # B0's band rows hold all top logic, which grows by placement_growth from the
 # synthesized netlist to the end of placement (port buffers, repair).
+# The strip is rounded up to whole rows, so that B0 is at least 6% of A0's
+# height shorter.
 # The column pitch, slice and channel together, is a multiple of grid_x, so
 # that the east slices' pins land on the top's tracks as the west ones do.
 # With the channel alone on the grid, 18 east pins had no access.
@@ -76,7 +79,7 @@ set margin  0.0
 while {1} {
   set die_w     [expr {2 * $slice_w + $channel + 2 * $margin}]
   set a0_h      [snap [expr {$die_w / $aspect_ratio}] $grid_y]
-  set strip_h   [snap [expr {$strip_fraction * $a0_h}] $grid_y]
+  set strip_h   [snap_up [expr {$strip_fraction * $a0_h}] $grid_y]
   set b0_h      [snap_down [expr {$a0_h - $strip_h}] $grid_y]
   set band_h    [expr {$b0_h - 2 * $slice_h}]
   set top_area  [expr {$die_w * ($band_h - 2 * $row_halo)}]
