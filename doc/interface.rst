@@ -52,7 +52,9 @@ SRAM contents               Cleared by the clear walk after the reset ends.     
 Intensity                   All rows read as zero (row flags reset).               Unaffected.
 Counters, sequence numbers  Reset to zero (FILLS, REQUOTES, REPORTS, GREEKS too).  Unaffected.
 ``STATUS.SATURATED``        Unaffected.                                            Cleared.
-``CTRL.FILL_EN``            Cleared, and held clear until software sets it again.  Cleared.
+``CTRL.FILL_EN``            Cleared, also after a write that set it after          Cleared.
+                            ``rst_n`` fell, and held clear until software sets
+                            it again after the walk.
 Other registers             Unaffected.                                            Reset to their reset values.
 Parameter staging           Unaffected.                                            Cleared to zero.
 AXI4-Lite port              Not ready until the clear walk has ended.              Not ready, and an outstanding transaction is dropped.
@@ -61,10 +63,12 @@ Fill and Greeks ports       Not ready until the clear walk has ended.           
 
 Every port is not ready from the 8th core cycle after ``rst_n`` falls at the
 pin, and the AXI4-Lite port and the fill ports from the 12th core cycle after
-``s_axil_aresetn`` falls. A reset of either domain during an AXI4-Lite
+``s_axil_aresetn`` falls. Fills accepted after ``rst_n`` falls are lost, and
+no output is valid from the 8th core cycle after it falls. A reset of either
+domain during an AXI4-Lite
 transaction drops that transaction without a response, and a dropped write
 may or may not have taken effect. Software must issue it again after the
-reset. A parameter commit is atomic: after a reset of either domain, both
+reset. A parameter commit is atomic: after an AXI4-Lite reset alone, both
 parameter copies hold either the old or the new word of an underlying, never
 a mix of them.
 
@@ -272,7 +276,7 @@ The net delta D and net gamma G of the underlying become
 
 where sat clips to the signed 46-bit range [-2^45, 2^45-1]. The report flags
 ``delta_sat`` and ``gamma_sat`` are 1 when the clip changed the sum.
-``STATUS.SATURATED`` is set with either flag.
+``STATUS.SATURATED`` is set by every fill whose sum was clipped, reported or not.
 
 Each series has a 6-bit intensity v. A fill that is accepted in epoch e
 first decays every series s of its window to
@@ -280,8 +284,9 @@ first decays every series s of its window to
     v(s) = v(s) >> min(e - e(s), 6)
 
 where e(s) is the epoch of the last fill whose window held s (v(s) is 0 if
-there was none since the core reset), and then adds ``CTRL.BUMP``,
-saturating at 63. The epochs are counted without wrap in this definition.
+there was none since the core reset), and then adds ``CTRL.BUMP`` as it
+stands in the cycle in which the fill is issued to its slice, saturating at
+63. The epochs are counted without wrap in this definition.
 Because a right shift by a then by b equals a shift by a+b, decaying a
 whole intensity row when any of it is touched gives the same values.
 
@@ -298,8 +303,9 @@ whatever ``CTRL.FILL_EN`` does later, so intensity decays in real time while
 fills are disabled. A write to ``EPOCH_LEN`` therefore takes effect at the
 first enable after the next core reset. A fill's epoch is the epoch of the
 cycle in which the dispatch issues it to its slice. A fill that is accepted
-in cycle n and meets no contention (no earlier fill or Greeks write waiting
-for its slice, and room for its results) is issued in cycle n+1. The counter
+in cycle n and meets no contention (no fill accepted earlier, and no Greeks
+write accepted earlier or in the same cycle, waiting for its slice, and room
+for its results) is issued in cycle n+1. The counter
 keeps nine bits inside the block, and the row flags described in the plan
 make a row that was last written 128 or more epochs ago read as zero, which
 equals the decayed value, so the wrap of the counter is never seen.
@@ -364,10 +370,14 @@ Flow control
 ``fill0_tready`` and ``fill1_tready`` are high when ``CTRL.FILL_EN`` is set,
 no reset or clear walk is active, and the dispatch queues and credits can take
 a fill from that input. The block sustains two fills per cycle when the two
-inputs go to different slices and both output ports are ready, and one fill
-per cycle per slice. ``gw_ready`` is high when no reset or clear walk is
-active and the Greeks queue has room. Greeks writes are issued to a slice
-ahead of waiting fills.
+inputs go to different slices, both output ports are ready and at most one
+report per cycle falls due, and one fill per cycle per slice. Each parameter
+commit closes both fill inputs for one cycle. ``gw_ready`` is high when no
+reset or clear walk is active and the Greeks queue has room. Greeks writes
+need no result credit, so ``gw_ready`` stays high while the outputs stall.
+Greeks writes are issued to a slice ahead of waiting fills. A stream of
+Greeks writes to one slice holds that slice's fills for its whole length and
+can close both fill inputs.
 
 Requote output
 --------------
@@ -417,7 +427,9 @@ staging register's value. Reads of PARAM_LO and PARAM_HI return zero.
 ``STATUS.CLEARING`` is 1 while the core is in reset or its clear walk runs.
 ``STATUS.FILL_ACTIVE`` is 1 while the fill ports may accept (FILL_EN set and
 the core open). Writing 1 to ``STATUS.SATURATED`` clears it. The counters wrap
-at 2^32.
+at 2^32. A read returns each field as it stands at one core edge between its
+AR and R transfers. ``STATUS.SATURATED`` is set before the request of the
+clipping fill is transferred.
 
 Slice partition ports
 =====================
@@ -447,7 +459,7 @@ Port                       Dir    Meaning
 ``gwr_address[9:0]``       in     {underlying within the slice, word}
 ``gwr_data[127:0]``        in     ``gw_data[139:12]``: delta k at [32k +: 16], gamma k at [32k+16 +: 16]
 ``cfg_bump[5:0]``          in     ``CTRL.BUMP``
-``cfg_epoch[8:0]``         in     Current epoch, modulo 512, registered with each fill
+``cfg_epoch[8:0]``         in     Current epoch, modulo 512, in every cycle (the row flags age from it)
 ``cfg_clear``              in     Clear walk active
 ``cfg_clear_row[7:0]``     in     Row written with zero in this cycle of the walk
 ``req_valid``              out    A request is valid
