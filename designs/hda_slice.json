@@ -71,9 +71,9 @@
       "+test=limits",
       "+test=params",
       "+test=resets",
-      "+test=axil_reset",
       "+test=reset_min",
-      "+test=xfer_reset"
+      "+test=fill_rate",
+      "+test=axil_core_reset"
     ]
   },
   "spec": "doc/interface.rst",

@@ -57,20 +57,25 @@ Counters, sequence numbers  Reset to zero (FILLS, REQUOTES, REPORTS, GREEKS too)
                             it again after the walk.
 Other registers             Unaffected.                                            Reset to their reset values.
 Parameter staging           Unaffected.                                            Cleared to zero.
-AXI4-Lite port              Not ready until the clear walk has ended.              Not ready, and an outstanding transaction is dropped.
+AXI4-Lite port              Not ready until the clear walk has ended. A            Not ready, and an outstanding transaction is dropped.
+                            transaction already taken is answered.
 Fill and Greeks ports       Not ready until the clear walk has ended.              Fill ports not ready (FILL_EN is clear). Greeks port unaffected.
 ==========================  =====================================================  ================================================================
 
 Every port is not ready from the 8th core cycle after ``rst_n`` falls at the
 pin, and the AXI4-Lite port and the fill ports from the 12th core cycle after
 ``s_axil_aresetn`` falls. Fills accepted after ``rst_n`` falls are lost, and
-no output is valid from the 8th core cycle after it falls. A reset of either
-domain during an AXI4-Lite
-transaction drops that transaction without a response, and a dropped write
-may or may not have taken effect. Software must issue it again after the
-reset. A parameter commit is atomic: after an AXI4-Lite reset alone, both
-parameter copies hold either the old or the new word of an underlying, never
-a mix of them.
+no output is valid from the 8th core cycle after it falls.
+
+An AXI4-Lite transaction whose address or data has been taken is completed
+through a core reset and its clear walk. Its response may come during the
+reset or the walk, or after the walk if the port must first take its other
+half. A write that completes after ``rst_n`` falls and before the walk has
+ended may or may not take effect. An AXI4-Lite reset drops a transaction
+under way without a response, and a dropped write may or may not have taken
+effect. Software must issue it again after the reset. A parameter commit is
+atomic: after an AXI4-Lite reset alone, both parameter copies hold either the
+old or the new word of an underlying, never a mix of them.
 
 Clear walk
 ----------
@@ -81,8 +86,8 @@ and both parameter tables, all banks in parallel, in 256 core cycles. While
 the walk runs, ``fill0_tready``, ``fill1_tready``, ``gw_ready`` and every
 AXI4-Lite ready are held low. No port accepts a transfer earlier than 256 core
 cycles after the synchronized core reset is released. ``STATUS.CLEARING``
-reads 0 once the walk has ended, which is also the first time that it can be
-read.
+reads 0 once the walk has ended. A read taken just before a core reset may be
+answered during the reset or the walk and then return 1.
 
 Ports
 =====
@@ -368,16 +373,20 @@ Flow control
 ============
 
 ``fill0_tready`` and ``fill1_tready`` are high when ``CTRL.FILL_EN`` is set,
-no reset or clear walk is active, and the dispatch queues and credits can take
-a fill from that input. The block sustains two fills per cycle when the two
-inputs go to different slices, both output ports are ready and at most one
-report per cycle falls due, and one fill per cycle per slice. Each parameter
-commit closes both fill inputs for one cycle. ``gw_ready`` is high when no
-reset or clear walk is active and the Greeks queue has room. Greeks writes
-need no result credit, so ``gw_ready`` stays high while the outputs stall.
-Greeks writes are issued to a slice ahead of waiting fills. A stream of
-Greeks writes to one slice holds that slice's fills for its whole length and
-can close both fill inputs.
+no reset or clear walk is active, and every slice's fill queue can take one
+fill from each input on the next two edges. Both readies rise and fall
+together. The block sustains two fills per cycle when the two inputs go to
+different slices, both output ports are ready and at most one report per
+cycle falls due, and one fill per cycle per slice. After a stall both inputs
+stay closed until every slice's queue holds at most two fills, so a backlog
+drains and neither input is held off while the other keeps sending. Inputs
+that feed one slice share its rate. Each parameter commit closes both fill
+inputs for one cycle. ``gw_ready`` is high when no reset or clear walk is
+active and the Greeks queue has room. Greeks writes need no result credit,
+so ``gw_ready`` stays high while the outputs stall. Greeks writes are issued
+to a slice ahead of waiting fills. A stream of Greeks writes to one slice
+holds that slice's fills for its whole length and can close both fill
+inputs.
 
 Requote output
 --------------

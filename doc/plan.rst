@@ -90,10 +90,12 @@ so nothing inside a slice waits. The requote credit loop is 11 cycles (issue
 on edge 1, merge on edge 11, credit back on edge 12) and the hedge loop 15
 cycles (report queued on edge 14, taken by the north register, credit back
 on edge 16), so 12 and 16 credits sustain one fill per cycle per slice with
-one cycle of waiting behind another slice's report. ``fill0_tready`` is high
-while every slice's fill queue holds at most 3 entries and ``fill1_tready``
-while each holds at most 2, because the next two edges' fills may all go to
-one slice.
+one cycle of waiting behind another slice's report. ``fill0_tready`` and
+``fill1_tready`` are one decision: both are high while every slice's fill
+queue holds at most 2 entries, because the next two edges' fills may all go
+to one slice. A queue that holds a backlog after a stall therefore drains
+while both inputs wait, and neither input can be held off while the other
+keeps its slice busy.
 
 Window and banks
 ----------------
@@ -299,16 +301,26 @@ outlines at the freeze were 342.360 x 326.160 um for A0 and
 The changes made to the RTL since the freeze are listed in the table below,
 each with the report that called for it.
 
-=================  ==========================================================
-File               Change and reason
-=================  ==========================================================
-hda_clock_mux.v    The clock root select is built from an inverter and an
-                   AO22 kit cell. Synthesis had built it as an OA222 with
-                   the function clock on two pins, so every check against
-                   a reference register took its early and late clock
-                   arrivals through different pins and tree buffers (R31,
-                   ``rq_tready`` hold path in A0, about 10 ps a check).
-=================  ==========================================================
+====================  ==========================================================
+File                  Change and reason
+====================  ==========================================================
+hda_clock_mux.v       The clock root select is built from an inverter and an
+                      AO22 kit cell. Synthesis had built it as an OA222 with
+                      the function clock on two pins, so every check against
+                      a reference register took its early and late clock
+                      arrivals through different pins and tree buffers (R31,
+                      ``rq_tready`` hold path in A0, about 10 ps a check).
+hda_top_dispatch.v    Both fill readies come from one room test, so that a
+                      slice's backlog drains after a stall. With ``fill1_tready``
+                      on a stricter test than ``fill0_tready``, fill1 stayed
+                      shut while fill0 fed the slice that held the backlog, and
+                      the block fell to one fill per cycle (bench run
+                      ``fill_rate``).
+hda_top_axil.v        The AXI4-Lite transaction state is reset by the AXI4-Lite
+                      reset alone. A core reset had dropped transactions whose
+                      address or data had been taken, which no AXI4-Lite master
+                      can recover from (bench run ``axil_core_reset``).
+====================  ==========================================================
 
 =========  ==========  ===========  ============
 Level      Width (um)  Height (um)  Area (um2)

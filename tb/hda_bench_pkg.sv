@@ -26,10 +26,15 @@ package hda_bench_pkg;
     bit        dropped;
     bit [31:0] read_data;
     bit        applied;
+    bit        uncertain;
+    bit [31:0] old_value;
+    int        core_resets;
     bit [63:0] commit_word;
+    bit [63:0] commit_other;
 
     longint    address_edge;
     longint    data_edge;
+    longint    valid_edge;
     longint    response_edge;
     longint    fills_seen;
 
@@ -47,9 +52,14 @@ package hda_bench_pkg;
       dropped       = 1'b0;
       read_data     = '0;
       applied       = 1'b0;
+      uncertain     = 1'b0;
+      old_value     = '0;
+      core_resets   = 0;
       commit_word   = '0;
+      commit_other  = '0;
       address_edge  = -1;
       data_edge     = -1;
+      valid_edge    = -1;
       response_edge = -1;
       fills_seen    = -1;
     endfunction

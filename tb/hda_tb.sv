@@ -151,6 +151,7 @@ module hda_tb;
   longint           core_low_edge;
   longint           core_release_edge;
   bit               core_walk;
+  int               core_reset_count;
   bit               axil_low;
   bit [63:0]        staging_at_reset;
   int               bump_at_reset;
@@ -185,6 +186,7 @@ module hda_tb;
   int               next_tag;
   longint           last_accept_edge [2];
   longint           accepted_total;
+  longint           accepted_port [2];
   bit               param_busy [UNDERLYINGS];
   bit               param_uncertain [UNDERLYINGS];
   bit [63:0]        param_alternative [UNDERLYINGS];
@@ -249,6 +251,17 @@ module hda_tb;
   hda_axil_op       read_op;
   int               aw_wait;
   int               w_wait;
+
+  // Register fields that a write around a core reset may have left either way
+  bit               bump_free;
+  int               bump_other;
+  bit               epoch_free;
+  int               epoch_other;
+  bit               saturated_free;
+  bit               saturated_other;
+  bit               staging_free;
+  bit [63:0]        staging_other;
+  hda_axil_op       reset_commits [$];
 
   // ==========================================================================
   // Messages and random numbers
@@ -405,6 +418,7 @@ module hda_tb;
     core_low_edge     = 0;
     core_release_edge = 0;
     core_walk         = 1'b0;
+    core_reset_count  = 0;
     axil_low          = 1'b0;
     axil_low_edge     = 0;
     staging_at_reset  = '0;
@@ -433,6 +447,7 @@ module hda_tb;
       gen_rate[p]         = 100;
       gen_under[p].delete();
       last_accept_edge[p] = -1;
+      accepted_port[p]    = 0;
       probe_choice[p]     = -1;
       fill_offer[p]       = '{default: 0};
     end
@@ -484,6 +499,8 @@ module hda_tb;
     read_op  = null;
     aw_wait  = 0;
     w_wait   = 0;
+    clear_free_fields();
+    reset_commits.delete();
     clear_scoreboards();
 
     clk            = 1'b0;
@@ -548,13 +565,11 @@ module hda_tb;
     end
   endfunction
 
-  // A transaction under way when a reset has acted is dropped. One that
-  // has not started yet stays posted and goes out once the port opens.
+  // A transaction under way when the AXI4-Lite reset has acted is dropped.
+  // One that has not started yet stays posted and goes out once the port
+  // opens. A core reset drops nothing.
   function automatic void drop_axil_ops(longint at_edge);
-    bit settled;
-    settled = (core_low && at_edge - core_low_edge >= CORE_SETTLE) ||
-              (axil_low && at_edge - axil_low_edge >= AXIL_SETTLE);
-    if (!settled) begin
+    if (!(axil_low && at_edge - axil_low_edge >= AXIL_SETTLE)) begin
       return;
     end
     foreach (write_waiting[k]) begin
@@ -581,7 +596,117 @@ module hda_tb;
     r_hold = 1'b0;
   endfunction
 
+  // --------------------------------------------------------------------------
+  // Writes around a core reset
+  // --------------------------------------------------------------------------
+
+  function automatic void clear_free_fields();
+    bump_free       = 1'b0;
+    bump_other      = 0;
+    epoch_free      = 1'b0;
+    epoch_other     = 0;
+    saturated_free  = 1'b0;
+    saturated_other = 1'b0;
+    staging_free    = 1'b0;
+    staging_other   = '0;
+  endfunction
+
+  // A write is performed on the AXI4-Lite edge after its second half is
+  // taken. One performed after rst_n falls and before the walk ends may or
+  // may not take effect, so the model keeps the write and the field keeps
+  // its old value as the other outcome.
+  function automatic void leave_free(hda_axil_op op);
+    if (op.uncertain) begin
+      return;
+    end
+    op.uncertain = 1'b1;
+    if (op.address == ADDR_CTRL && op.applied && !bump_free && int'(op.old_value[13:8]) != model.bump) begin
+      bump_free  = 1'b1;
+      bump_other = int'(op.old_value[13:8]);
+    end
+    if (model.is_param(op.address) && op.address[2]) begin
+      reset_commits.push_back(op);
+      if (!core_low) begin
+        mark_reset_commits();
+      end
+    end
+  endfunction
+
+  // Register writes as the model applies them, with the other outcome kept
+  // for an uncertain write and carried along by a certain one
+  function automatic void apply_write(hda_axil_op op);
+    int        previous_bump;
+    int        previous_epoch;
+    bit        previous_saturated;
+    bit [63:0] previous_staging;
+    bit [31:0] value;
+    previous_bump      = model.bump;
+    previous_epoch     = model.epoch_len;
+    previous_saturated = model.saturated;
+    previous_staging   = model.staging;
+    model.register_write(op.address, op.data, op.strobe);
+    op.applied = 1'b1;
+
+    if (op.uncertain) begin
+      if (!bump_free && model.bump != previous_bump) begin
+        bump_free  = 1'b1;
+        bump_other = previous_bump;
+      end
+      if (!epoch_free && model.epoch_len != previous_epoch) begin
+        epoch_free  = 1'b1;
+        epoch_other = previous_epoch;
+      end
+      if (!saturated_free && model.saturated != previous_saturated) begin
+        saturated_free  = 1'b1;
+        saturated_other = previous_saturated;
+      end
+      if (!staging_free && model.staging != previous_staging) begin
+        staging_free  = 1'b1;
+        staging_other = previous_staging;
+      end
+      return;
+    end
+
+    if (op.address == ADDR_CTRL && op.strobe[1]) begin
+      bump_free = 1'b0;
+    end
+    if (op.address == ADDR_EPOCH_LEN && epoch_free) begin
+      value       = model.merge_bytes(32'(epoch_other), op.data, op.strobe);
+      epoch_other = int'(value[15:0]);
+      epoch_free  = (epoch_other != model.epoch_len);
+    end
+    if (op.address == ADDR_STATUS && op.strobe[0] && op.data[2]) begin
+      saturated_free = 1'b0;
+    end
+    if (model.is_param(op.address) && staging_free) begin
+      if (op.address[2]) begin
+        staging_other[63:32] = model.merge_bytes(staging_other[63:32], op.data, op.strobe);
+      end else begin
+        staging_other[31:0]  = model.merge_bytes(staging_other[31:0], op.data, op.strobe);
+      end
+      staging_free = (staging_other != model.staging);
+    end
+  endfunction
+
+  // The walk clears both parameter tables after the reset, so a commit left
+  // free by the reset gives either zero or its own word
+  function automatic void mark_reset_commits();
+    int u;
+    foreach (reset_commits[k]) begin
+      u = (reset_commits[k].address - ADDR_PARAM) / 8;
+      param_uncertain[u]   = 1'b1;
+      param_alternative[u] = reset_commits[k].commit_word;
+    end
+    reset_commits.delete();
+  endfunction
+
   function automatic void on_core_assert(longint at_edge);
+    core_reset_count++;
+    foreach (write_waiting[k]) begin
+      if (write_waiting[k].data_edge + 2 >= at_edge) begin
+        leave_free(write_waiting[k]);
+      end
+    end
     model.reset_core();
     clear_scoreboards();
     fill_open_pending  = 1'b0;
@@ -598,6 +723,7 @@ module hda_tb;
   function automatic void on_core_release(longint at_edge);
     model.reset_core();
     clear_scoreboards();
+    mark_reset_commits();
     fill_open_pending = 1'b0;
     origin_armed      = 1'b1;
     await_origin      = 1'b0;
@@ -615,6 +741,7 @@ module hda_tb;
     bump_at_reset    = model.bump;
     bump_changed(0);
     model.reset_axil();
+    clear_free_fields();
     fill_open_pending  = 1'b0;
     fill_close_pending = 1'b0;
     await_origin       = 1'b0;
@@ -626,6 +753,7 @@ module hda_tb;
 
   function automatic void on_axil_release(longint at_edge);
     model.reset_axil();
+    clear_free_fields();
     for (int k = 2; k < 5; k++) begin
       watch_first[k]      = 1'b1;
       first_ready_edge[k] = -1;
@@ -727,8 +855,19 @@ module hda_tb;
         error($sformatf("rq_tvalid %b hr_tvalid %b during core %s", rq_tvalid, hr_tvalid,
                         in_core_reset ? "reset" : "clear walk"));
       end
-      if (s_axil_bvalid || s_axil_rvalid) begin
-        error("AXI4-Lite response valid during core reset or clear walk");
+    end
+
+    // responses only to transactions taken, also through a core reset
+    if (!axil_low) begin
+      if (s_axil_bvalid && write_waiting.size() == 0) begin
+        error("s_axil_bvalid high without a write whose address and data were taken");
+      end
+      if (s_axil_rvalid) begin
+        if (read_op == null) begin
+          error("s_axil_rvalid high without a read whose address was taken");
+        end else if (!read_op.ar_done) begin
+          error("s_axil_rvalid high without a read whose address was taken");
+        end
       end
     end
 
@@ -818,6 +957,9 @@ module hda_tb;
       f.bump_alt     = bump_at_reset;
     end
     f.param_alt    = param_alternative[item.underlying];
+    if (f.delta_sat || f.gamma_sat) begin
+      saturated_free = 1'b0;
+    end
     rq_pending[item.underlying].push_back(f);
     outstanding[item.underlying]++;
     pending_requests++;
@@ -826,6 +968,7 @@ module hda_tb;
       pending_reports++;
     end
     accepted_total++;
+    accepted_port[p]++;
   endfunction
 
   // Names the epochs near the expected one that would explain the request
@@ -1031,28 +1174,42 @@ module hda_tb;
   // ==========================================================================
 
   // CTRL takes effect with its data, since a fill may be accepted before
-  // the response. A commit keeps the word it would write.
+  // the response. A commit keeps the word it would write, and the word of
+  // the other staging value while that is free.
   function automatic void write_data_done(hda_axil_op op, longint at_edge);
     bit [31:0] value;
     bit [63:0] staged;
-    op.data_edge = at_edge;
-    if (op.address == ADDR_CTRL) begin
-      value = model.merge_bytes(model.ctrl_value(), op.data, op.strobe);
-      if (value[0] && !model.fill_en) begin
-        fill_open_pending = 1'b1;
-        await_open        = 1'b1;
-        await_origin      = origin_armed;
+    op.data_edge   = at_edge;
+    op.core_resets = core_reset_count;
+    if (model.is_param(op.address) && op.address[2]) begin
+      staged          = axil_grace(at_edge) ? staging_at_reset : model.staging;
+      op.commit_word  = {model.merge_bytes(staged[63:32], op.data, op.strobe), staged[31:0]};
+      op.commit_other = op.commit_word;
+      if (staging_free && !axil_grace(at_edge)) begin
+        op.commit_other = {model.merge_bytes(staging_other[63:32], op.data, op.strobe), staging_other[31:0]};
       end
-      if (!value[0] && model.fill_en) begin
-        fill_close_pending = 1'b1;
+    end
+    if (core_low || core_walk) begin
+      leave_free(op);
+    end
+    if (op.address == ADDR_CTRL) begin
+      op.old_value = model.ctrl_value();
+      value        = model.merge_bytes(op.old_value, op.data, op.strobe);
+      if (!op.uncertain) begin
+        if (value[0] && !model.fill_en) begin
+          fill_open_pending = 1'b1;
+          await_open        = 1'b1;
+          await_origin      = origin_armed;
+        end
+        if (!value[0] && model.fill_en) begin
+          fill_close_pending = 1'b1;
+        end
       end
       bump_changed(int'(value[13:8]));
-      model.register_write(op.address, op.data, op.strobe);
-      op.applied = 1'b1;
-    end
-    if (model.is_param(op.address) && op.address[2]) begin
-      staged         = axil_grace(at_edge) ? staging_at_reset : model.staging;
-      op.commit_word = {model.merge_bytes(staged[63:32], op.data, op.strobe), staged[31:0]};
+      apply_write(op);
+      if (op.uncertain) begin
+        model.fill_en = 1'b0;
+      end
     end
   endfunction
 
@@ -1061,11 +1218,15 @@ module hda_tb;
       error($sformatf("write to %h answered with response %0d", op.address, s_axil_bresp));
     end
     if (!op.applied) begin
-      model.register_write(op.address, op.data, op.strobe);
+      apply_write(op);
     end
-    if (model.is_param(op.address) && op.address[2]) begin
-      model.param[(op.address - ADDR_PARAM) / 8]     = op.commit_word;
-      param_uncertain[(op.address - ADDR_PARAM) / 8] = 1'b0;
+
+    // A commit performed before a core reset was cleared by its walk, and
+    // one left free by the reset is already marked.
+    if (model.is_param(op.address) && op.address[2] && !op.uncertain && op.core_resets == core_reset_count) begin
+      model.param[(op.address - ADDR_PARAM) / 8]       = op.commit_word;
+      param_uncertain[(op.address - ADDR_PARAM) / 8]   = (op.commit_other != op.commit_word);
+      param_alternative[(op.address - ADDR_PARAM) / 8] = op.commit_other;
     end
     fill_open_pending = 1'b0;
     if (fill_close_pending) begin
@@ -1084,9 +1245,21 @@ module hda_tb;
     if (r_hold && (!s_axil_rvalid || s_axil_rdata != r_hold_data || s_axil_rresp != r_hold_resp)) begin
       error("s_axil_rvalid or s_axil_rdata changed before the handshake");
     end
-    b_hold      = s_axil_bvalid && !s_axil_bready && s_axil_aresetn && rst_n;
+    // first edge at which each response is valid
+    if (s_axil_bvalid && write_waiting.size() != 0) begin
+      if (write_waiting[0].valid_edge < 0) begin
+        write_waiting[0].valid_edge = at_edge;
+      end
+    end
+    if (s_axil_rvalid && read_op != null) begin
+      if (read_op.valid_edge < 0) begin
+        read_op.valid_edge = at_edge;
+      end
+    end
+
+    b_hold      = s_axil_bvalid && !s_axil_bready && s_axil_aresetn;
     b_hold_resp = s_axil_bresp;
-    r_hold      = s_axil_rvalid && !s_axil_rready && s_axil_aresetn && rst_n;
+    r_hold      = s_axil_rvalid && !s_axil_rready && s_axil_aresetn;
     r_hold_data = s_axil_rdata;
     r_hold_resp = s_axil_rresp;
 
@@ -1157,7 +1330,8 @@ module hda_tb;
 
     // outputs are judged only once both resets have acted
     if (!judge) begin
-      if (!rst_n && !s_axil_aresetn && at_edge - core_low_edge >= CORE_SETTLE) begin
+      if (!rst_n && !s_axil_aresetn && at_edge - core_low_edge >= CORE_SETTLE &&
+          at_edge - axil_low_edge >= AXIL_SETTLE) begin
         judge = 1'b1;
       end else begin
         return;
@@ -1500,8 +1674,49 @@ module hda_tb;
       end
     endtask
 
+    // A field left free by a core reset may read either way, and the model
+    // then follows the value read.
     task automatic read_model(int address);
-      read_expect(address, model.register_read(address, requote_count, report_count), model.register_mask(address));
+      bit [31:0] expected;
+      bit [31:0] other;
+      bit [31:0] mask;
+      bit [31:0] value;
+      bit        free;
+      expected = model.register_read(address, requote_count, report_count);
+      mask     = model.register_mask(address);
+      other    = expected;
+      free     = 1'b0;
+      if (address == ADDR_CTRL && bump_free) begin
+        other[13:8] = 6'(bump_other);
+        free        = 1'b1;
+      end else if (address == ADDR_EPOCH_LEN && epoch_free) begin
+        other[15:0] = 16'(epoch_other);
+        free        = 1'b1;
+      end else if (address == ADDR_STATUS && saturated_free) begin
+        other[2] = saturated_other;
+        free     = 1'b1;
+      end
+      if (!free) begin
+        read_expect(address, expected, mask);
+        return;
+      end
+
+      axil_read(address, value);
+      if (((value ^ other) & mask) == 0 && ((value ^ expected) & mask) != 0) begin
+        note($sformatf("register %h reads %h, the value before a write during a core reset", address, value));
+        case (address)
+          ADDR_CTRL:      model.bump      = bump_other;
+          ADDR_EPOCH_LEN: model.epoch_len = epoch_other;
+          default:        model.saturated = saturated_other;
+        endcase
+      end else if (((value ^ expected) & mask) != 0) begin
+        error($sformatf("register %h reads %h, expected %h or %h (mask %h)", address, value, expected, other, mask));
+      end
+      case (address)
+        ADDR_CTRL:      bump_free      = 1'b0;
+        ADDR_EPOCH_LEN: epoch_free     = 1'b0;
+        default:        saturated_free = 1'b0;
+      endcase
     endtask
 
     task automatic set_param(int u, bit [63:0] word);
@@ -1518,6 +1733,30 @@ module hda_tb;
       end
       set_param(u, word);
       param_busy[u] = 1'b0;
+    endtask
+
+    // Each half's data is taken ahead of its address, so the write data
+    // register must hold the word while the address waits.
+    task automatic set_param_data_first(int u, bit [63:0] word);
+      hda_axil_op op;
+      int         waited;
+      for (int half = 0; half < 2; half++) begin
+        op = axil_post(1'b1, ADDR_PARAM + 8 * u + 4 * half, half ? word[63:32] : word[31:0]);
+        op.aw_delay = 3;
+        op.w_delay  = 0;
+        waited = 0;
+        while (!op.w_done) begin
+          tick(1);
+          waited++;
+          if (waited > 100) begin
+            fatal($sformatf("parameter data of underlying %0d not taken", u));
+          end
+        end
+        if (op.aw_done) begin
+          error($sformatf("parameter address of underlying %0d taken with its data", u));
+        end
+        axil_wait(op);
+      end
     endtask
 
     task automatic load_params(int list [$], int threshold_low, int threshold_high);
@@ -1643,8 +1882,12 @@ module hda_tb;
       end
     endtask
 
+    // The epoch origin takes EPOCH_LEN, so a free value is read first
     task automatic enable_fills(int bump);
       int waited;
+      if (epoch_free) begin
+        read_model(ADDR_EPOCH_LEN);
+      end
       axil_write(ADDR_CTRL, 32'(bump) << 8 | 32'd1);
       waited = 0;
       while (await_open) begin
@@ -1668,6 +1911,18 @@ module hda_tb;
 
     // Both resets at their minimum length from the power-up state
     task automatic start_run();
+      tick(RESET_MINIMUM);
+      rst_n          = 1'b1;
+      s_axil_aresetn = 1'b1;
+      wait_open();
+    endtask
+
+    // Both resets at their minimum length between the parts of one run
+    task automatic restart();
+      drain();
+      check_registers();
+      rst_n          = 1'b0;
+      s_axil_aresetn = 1'b0;
       tick(RESET_MINIMUM);
       rst_n          = 1'b1;
       s_axil_aresetn = 1'b1;
@@ -2183,6 +2438,14 @@ module hda_tb;
       axil_ready_percent = 100;
       drain();
 
+      // a parameter word written data first, then fills on it
+      set_param_data_first(11, random_param(0, 1500));
+      for (int k = 0; k < 8; k++) begin
+        fill_push(k % 2, 11, random_range(0, 127), random_long(-2000, 2000));
+      end
+      fills_sent();
+      settle();
+
       // a commit while accepted fills of that underlying wait behind a stall
       rq_mode = 0;
       for (int k = 0; k < 64; k++) begin
@@ -2611,7 +2874,8 @@ module hda_tb;
     endtask
 
     // =========================================================================
-    // Run resets: core reset alone in mid-traffic (DR-4, DR-5, R2-1, R2-3)
+    // Run resets, first part: core reset alone in mid-traffic (DR-4, DR-5,
+    // R2-1, R2-3)
     // =========================================================================
 
     task automatic traffic_start(int list [$]);
@@ -2726,11 +2990,10 @@ module hda_tb;
         fill_push(0, 0, 30, 1000);
         gw_gen_left = 1000000;
       end
-      finish_run();
     endtask
 
     // =========================================================================
-    // Run axil_reset: AXI4-Lite reset alone in mid-traffic
+    // Run resets, second part: AXI4-Lite reset alone in mid-traffic
     // =========================================================================
 
     task automatic test_axil_reset();
@@ -2804,7 +3067,8 @@ module hda_tb;
     endtask
 
     // =========================================================================
-    // Run reset_min: resets at their minimum length, alone and together
+    // Run reset_min, first part: resets at their minimum length, alone and
+    // together
     // =========================================================================
 
     // Accesses posted while a reset is low go out as soon as the port opens
@@ -2944,11 +3208,11 @@ module hda_tb;
         reset_case(kind);
       end
       shift_case();
-      finish_run();
     endtask
 
     // =========================================================================
-    // Run xfer_reset: a reset in each cycle of a transfer between clocks
+    // Run reset_min, second part: a reset in each cycle of a transfer
+    // between clocks
     // =========================================================================
 
     localparam bit [63:0] OLD_WORD = 64'h64_05_00_00_0A_000000;
@@ -3078,6 +3342,294 @@ module hda_tb;
       finish_run();
     endtask
 
+    // =========================================================================
+    // Run fill_rate: two fills per cycle, recovery after stalls, fair shares
+    // =========================================================================
+
+    localparam int GREEKS_TARGET  = 16;
+    localparam int REPORTING      = 20;
+    localparam int RATE_CYCLES    = 1000;
+
+    // The bars sit 1% below the stated rates. That leaves room for a few
+    // single-cycle closures, which the specification does not rule out,
+    // while an input held off or a slice at half rate falls far below them.
+    localparam int PAIR_BAR       = 1980;
+    localparam int PAIR_INPUT_BAR = 990;
+    localparam int SLICE_BAR      = 990;
+    localparam int SHARE_BAR      = 400;
+
+    // Fills taken on each input over the window, from 20 cycles after the event
+    task automatic rate_window(string name, int total_bar, int input_bar);
+      longint start [2];
+      longint count [2];
+      tick(20);
+      start[0] = accepted_port[0];
+      start[1] = accepted_port[1];
+      tick(RATE_CYCLES);
+      count[0] = accepted_port[0] - start[0];
+      count[1] = accepted_port[1] - start[1];
+      note($sformatf("fill rate %s: %0d fills per %0d cycles, fill0 %0d, fill1 %0d", name, count[0] + count[1],
+                     RATE_CYCLES, count[0], count[1]));
+      if (count[0] + count[1] < total_bar || count[0] < input_bar || count[1] < input_bar) begin
+        error($sformatf("fill rate %s: %0d fills in %0d cycles (fill0 %0d, fill1 %0d), expected at least %0d, %0d on each input",
+                        name, count[0] + count[1], RATE_CYCLES, count[0], count[1], total_bar, input_bar));
+      end
+    endtask
+
+    task automatic greeks_burst(int writes);
+      longint target;
+      longint first_edge;
+      int     waited;
+      target = gw_accepted + writes;
+      for (int k = 0; k < writes; k++) begin
+        gw_queue.push_back(random_greeks(GREEKS_TARGET, random_range(0, 31)));
+      end
+      first_edge = -1;
+      waited     = 0;
+      while (gw_accepted < target) begin
+        tick(1);
+        if (first_edge < 0 && gw_accepted > target - writes) begin
+          first_edge = edge_count;
+        end
+        waited++;
+        if (waited > 200) begin
+          fatal("Greeks writes not accepted under fill traffic");
+        end
+      end
+      note($sformatf("%0d Greeks writes to slice 0 accepted over %0d cycles", writes, edge_count - first_edge + 1));
+    endtask
+
+    task automatic test_fill_rate();
+      int first [$];
+      int second [$];
+      int every [$];
+      first  = '{0, 4, 8, 12};
+      second = '{1, 5, 9, 13};
+      every  = {first, second, GREEKS_TARGET, REPORTING};
+      axil_write(ADDR_EPOCH_LEN, 256);
+      load_params(every, 24'hFFFFFF, 24'hFFFFFF);
+      set_param(REPORTING, random_param(0, 0));
+      load_greeks(every, 8);
+      enable_fills(3);
+
+      // slice 0 on fill0, slice 1 on fill1, in every cycle
+      generate_fills(0, first, 1000000);
+      generate_fills(1, second, 1000000);
+      tick(200);
+
+      // Greeks writes to slice 0
+      greeks_burst(2);
+      rate_window("greeks_2", PAIR_BAR, PAIR_INPUT_BAR);
+      greeks_burst(1);
+      rate_window("greeks_1", PAIR_BAR, PAIR_INPUT_BAR);
+
+      // requote stalls
+      for (int cycles = 2; cycles <= 6; cycles++) begin
+        rq_mode = 0;
+        tick(cycles);
+        rq_mode = 1;
+        rate_window($sformatf("rq_stall_%0d", cycles), PAIR_BAR, PAIR_INPUT_BAR);
+      end
+
+      // hedge stalls while slice 0 reports every fill
+      gen_under[0] = '{REPORTING};
+      tick(100);
+      for (int cycles = 4; cycles <= 6; cycles++) begin
+        hr_mode = 0;
+        tick(cycles);
+        hr_mode = 1;
+        rate_window($sformatf("hr_stall_%0d", cycles), PAIR_BAR, PAIR_INPUT_BAR);
+      end
+
+      // both inputs on slice 0
+      gen_under[0] = '{0};
+      gen_under[1] = '{4};
+      tick(100);
+      rate_window("slice0_two_underlyings", SLICE_BAR, SHARE_BAR);
+      gen_under[0] = '{8};
+      gen_under[1] = '{8};
+      tick(100);
+      rate_window("slice0_one_underlying", SLICE_BAR, SHARE_BAR);
+      finish_run();
+    endtask
+
+    // =========================================================================
+    // Run axil_core_reset: AXI4-Lite transactions through a core reset
+    // =========================================================================
+
+    localparam int ANSWER_CYCLES = 200;
+
+    // A core reset of the minimum length, then the walk and up to 200
+    // cycles more for the response, whose ready stays low until it is seen
+    task automatic reset_and_answer(hda_axil_op op, string what);
+      longint walk_end;
+      int     waited;
+      waited = 0;
+      rst_n  = 1'b0;
+      while (waited < RESET_MINIMUM || core_low || core_walk) begin
+        tick(1);
+        waited++;
+        if (waited == RESET_MINIMUM) begin
+          rst_n = 1'b1;
+        end
+        if (waited > RESET_MINIMUM + WALK_CYCLES + 100) begin
+          fatal($sformatf("%s: clear walk did not end", what));
+        end
+      end
+      walk_end = edge_count;
+      while (op.valid_edge < 0 && edge_count - walk_end <= ANSWER_CYCLES) begin
+        tick(1);
+      end
+      if (op.valid_edge < 0) begin
+        fatal($sformatf("%s: no response within %0d cycles after the clear walk", what, ANSWER_CYCLES));
+      end
+      note($sformatf("%s: rst_n low from edge %0d, response valid from edge %0d, walk over by edge %0d",
+                     what, core_low_edge, op.valid_edge, walk_end));
+      axil_ready_percent = 100;
+      axil_wait(op);
+      if (op.dropped || !op.done) begin
+        error($sformatf("%s: transaction not completed", what));
+      end
+    endtask
+
+    // AW and W (or AR) taken on one edge, then rst_n low from the given
+    // number of cycles after that edge, with the response ready held low
+    task automatic reset_after_transfer(bit is_read, int offset);
+      hda_axil_op op;
+      bit [31:0]  fills_before;
+      longint     transfer;
+      int         waited;
+      string      what;
+      what = $sformatf("EPOCH_LEN write, reset %0d cycles after the transfer", offset);
+      if (is_read) begin
+        what = $sformatf("FILLS read, reset %0d cycles after the transfer", offset);
+        enable_fills(1);
+        for (int k = 0; k < 4; k++) begin
+          fill_push(k % 2, 2 + k, random_range(0, 127), random_long(-900, 900));
+        end
+        fills_sent();
+        settle();
+      end
+      fills_before = model.fills;
+
+      // the transfer edge is the AXI4-Lite edge after both are offered
+      axil_ready_percent = 0;
+      release_aligned();
+      if (is_read) begin
+        op = axil_post(1'b0, ADDR_FILLS);
+      end else begin
+        op = axil_post(1'b1, ADDR_EPOCH_LEN, 32'h0500 + 32'(offset));
+      end
+      waited = 0;
+      while (!(s_axil_aclk && (is_read ? (s_axil_arvalid && s_axil_arready) :
+                               (s_axil_awvalid && s_axil_awready && s_axil_wvalid && s_axil_wready)))) begin
+        tick(1);
+        waited++;
+        if (waited > 100) begin
+          fatal($sformatf("%s: not taken", what));
+        end
+      end
+      transfer = edge_count + 2;
+      tick(1 + offset);
+      reset_and_answer(op, what);
+      if ((is_read ? op.address_edge : op.data_edge) != transfer || core_low_edge != transfer + offset) begin
+        error($sformatf("%s: transfer at edge %0d and reset at %0d, planned %0d and %0d", what,
+                        is_read ? op.address_edge : op.data_edge, core_low_edge, transfer, transfer + offset));
+      end
+      if (is_read) begin
+        note($sformatf("%s: returned %0d with %0d fills before the reset", what, op.read_data, fills_before));
+        if (op.read_data != fills_before && op.read_data != 0) begin
+          error($sformatf("%s: returned %0d, expected %0d or 0", what, op.read_data, fills_before));
+        end
+      end else begin
+        read_model(ADDR_EPOCH_LEN);
+      end
+      read_model(ADDR_CTRL);
+      read_model(ADDR_FILLS);
+    endtask
+
+    // One half of an EPOCH_LEN write taken, rst_n low from the next cycle,
+    // the other half offered 80 cycles after the first. With a queued CTRL
+    // write behind it, the two must not trade halves.
+    task automatic reset_within_write(bit data_first, bit queued);
+      hda_axil_op first;
+      hda_axil_op second;
+      bit [31:0]  value;
+      int         waited;
+      string      what;
+      what = "AW taken first";
+      if (data_first) begin
+        what = "W taken first";
+      end
+      if (queued) begin
+        what = {what, ", CTRL write queued"};
+      end
+      axil_write(ADDR_EPOCH_LEN, 32'h0321);
+      axil_pipelined = queued;
+      first = axil_post(1'b1, ADDR_EPOCH_LEN, 32'h0000_1234);
+      if (data_first) begin
+        first.aw_delay = 40;
+      end else begin
+        first.w_delay = 40;
+      end
+      if (queued) begin
+        second = axil_post(1'b1, ADDR_CTRL, 32'h0000_2A00, 4'b0010);
+      end
+
+      waited = 0;
+      while (!(data_first ? first.w_done : first.aw_done)) begin
+        tick(1);
+        waited++;
+        if (waited > 100) begin
+          fatal($sformatf("%s: first half not taken", what));
+        end
+      end
+      rst_n = 1'b0;
+      tick(RESET_MINIMUM);
+      rst_n = 1'b1;
+
+      axil_wait(first);
+      if (first.dropped || !first.done) begin
+        error($sformatf("%s: the split write was not answered", what));
+      end else if (first.data_edge <= core_release_edge + WALK_CYCLES) begin
+        error($sformatf("%s: its second half was taken %0d cycles after the reset release, inside the walk",
+                        what, first.data_edge - core_release_edge));
+      end
+      if (queued) begin
+        axil_wait(second);
+        if (second.dropped || !second.done) begin
+          error($sformatf("%s: the queued write was not answered", what));
+        end else if (second.address_edge < first.response_edge || second.data_edge < first.response_edge) begin
+          error($sformatf("%s: queued write taken at edge %0d, before the first response at %0d",
+                          what, second.address_edge, first.response_edge));
+        end
+      end
+      axil_pipelined = 1'b0;
+
+      axil_read(ADDR_EPOCH_LEN, value);
+      if (value == 32'h0000_2A00) begin
+        error($sformatf("%s: EPOCH_LEN took the CTRL write's data", what));
+      end else if (value != 32'h0000_0321 && value != 32'h0000_1234) begin
+        error($sformatf("%s: EPOCH_LEN reads %h", what, value));
+      end
+      read_model(ADDR_EPOCH_LEN);
+      if (queued) begin
+        read_expect(ADDR_CTRL, 32'h0000_2A00);
+      end
+      read_model(ADDR_CTRL);
+    endtask
+
+    task automatic test_axil_core_reset();
+      for (int offset = 0; offset <= 3; offset++) begin
+        reset_after_transfer(1'b0, offset);
+        reset_after_transfer(1'b1, offset);
+      end
+      reset_within_write(1'b0, 1'b0);
+      reset_within_write(1'b0, 1'b1);
+      reset_within_write(1'b1, 1'b1);
+      finish_run();
+    endtask
+
     task automatic run();
       start_run();
       case (test_name)
@@ -3089,10 +3641,18 @@ module hda_tb;
         "backpressure":    test_backpressure();
         "limits":          test_limits();
         "params":          test_params();
-        "resets":          test_resets();
-        "axil_reset":      test_axil_reset();
-        "reset_min":       test_reset_min();
-        "xfer_reset":      test_xfer_reset();
+        "resets": begin
+          test_resets();
+          restart();
+          test_axil_reset();
+        end
+        "reset_min": begin
+          test_reset_min();
+          restart();
+          test_xfer_reset();
+        end
+        "fill_rate":       test_fill_rate();
+        "axil_core_reset": test_axil_core_reset();
         default:           fatal($sformatf("unknown test %s", test_name));
       endcase
     endtask

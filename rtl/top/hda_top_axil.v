@@ -62,9 +62,10 @@ module hda_top_axil (
     // Port state
     // ------------------------------------------------------------------------
     // Readies fall as soon as either port reset is seen, ahead of the logic
-    // resets. A core reset or clear walk also drops any open transaction.
-    wire open  = port_rst_n && core_port_rst_n && core_open;
-    wire alive = rst_n && core_open;
+    // resets, and stay low through a core reset and its clear walk. A
+    // transaction already taken is completed and answered whatever the core
+    // does; only the AXI4-Lite reset ends it.
+    wire open = port_rst_n && core_port_rst_n && core_open;
 
     // ------------------------------------------------------------------------
     // Write channel
@@ -86,7 +87,7 @@ module hda_top_axil (
     wire response_next     = write_now || (s_axil_bvalid && !s_axil_bready);
 
     always @(posedge aclk) begin
-        if (!alive) begin
+        if (!rst_n) begin
             address_held   <= 1'b0;
             data_held      <= 1'b0;
             s_axil_bvalid  <= 1'b0;
@@ -223,7 +224,7 @@ module hda_top_axil (
     wire read_valid_next = read_held || (s_axil_rvalid && !s_axil_rready);
 
     always @(posedge aclk) begin
-        if (!alive) begin
+        if (!rst_n) begin
             read_held      <= 1'b0;
             s_axil_rvalid  <= 1'b0;
             s_axil_arready <= 1'b0;

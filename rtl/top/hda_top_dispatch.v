@@ -118,8 +118,7 @@ module hda_top_dispatch #(
     // Slices
     // ------------------------------------------------------------------------
     wire [2:0] in_flight = {2'b00, fill0_tready} + {2'b00, fill1_tready};
-    wire [3:0] fits_first;
-    wire [3:0] fits_second;
+    wire [3:0] fits;
 
     genvar k;
     generate
@@ -194,11 +193,12 @@ module hda_top_dispatch #(
             // Queue room
             // Every arriving fill that is not issued stays in the queue, so
             // the count after this edge is the count plus arrivals less one
-            // issue. Both outcomes are compared ahead of the late issue.
+            // issue. The queue has room when it can also take one fill from
+            // each input on the next edge. Both outcomes are compared ahead
+            // of the late issue.
             wire [3:0] held = {1'b0, count} + {3'd0, for_first} + {3'd0, for_second} + {1'b0, in_flight};
 
-            assign fits_first[k]  = issue ? (held <= 4'd4) : (held <= 4'd3);
-            assign fits_second[k] = issue ? (held <= 4'd3) : (held <= 4'd2);
+            assign fits[k] = issue ? (held <= 4'd3) : (held <= 4'd2);
 
             // Credits
             // The nonzero flag is kept in its own register to take the
@@ -268,17 +268,18 @@ module hda_top_dispatch #(
     // Fill readies
     // ------------------------------------------------------------------------
     // Ready cannot see which slice the next fill takes, so every queue must
-    // hold the fills that may be accepted on the next two edges.
-    wire       room_first  = &fits_first;
-    wire       room_second = &fits_second;
+    // hold the fills that may be accepted on the next two edges. Both readies
+    // open and close together: a backlog left in one slice's queue then
+    // drains while both inputs wait, and neither input waits on the other.
+    wire       room = &fits;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             fill0_tready <= 1'b0;
             fill1_tready <= 1'b0;
         end else begin
-            fill0_tready <= fill_open && !commit_start && room_first;
-            fill1_tready <= fill_open && !commit_start && room_second;
+            fill0_tready <= fill_open && !commit_start && room;
+            fill1_tready <= fill_open && !commit_start && room;
         end
     end
 
