@@ -10,7 +10,9 @@ the floorplan, timing budgets across boundaries and corners, the clock and
 power plans, and the design's own hazards. A second review of the plan found
 four more cases (R2-1 to R2-4), and a review of the clock distribution
 plan, made from the requirements and the plan alone, five more (R3-1 to
-R3-5). Each finding is listed with its failing case,
+R3-5). A review of the changed fill-ready rule and of AXI4-Lite transactions
+across a core reset, made the same way, found eight (R4-1 to R4-8). Each
+finding is listed with its failing case,
 its severity, the fix taken or the reason for none, and the test or run that
 covers it. Bench runs are named by their ``+test`` argument in tb/hda_tb.sv.
 
@@ -232,6 +234,78 @@ The findings and their dispositions are listed in the table below.
        the mean for each check, run R34d) and that the window is bounded by
        one setup and one hold check.
      - Run R37: the ``rq_tready`` window measured on the new trees.
+   * - R4-1
+     - The fill-ready rule did not say what it counts. Read as queue entries
+       alone, 8 fills reach a 4-entry queue behind a Greeks stream. Read as
+       registered state plus two assumed arrivals, without the issue taken
+       off, the inputs run at 1.33 fills per cycle.
+     - Major
+     - The plan now gives the sum that the dispatch tests: the queue's
+       entries after the coming edge (entries, plus the ingress registers'
+       fills for the slice, less the fill issued) plus the fills that the
+       present readies may admit, at most 2 in every slice.
+     - Bench run ``fill_rate`` (2000 fills per 1000 cycles after each
+       stall, 500 and 500 on one slice) and every run's queue checks.
+   * - R4-2
+     - After a stall the inputs reopen once every queue is down to two,
+       while a fill is still held, so "the held fills are issued before the
+       inputs open again" was false.
+     - Minor
+     - The plan and the interface now say that the inputs stay closed until
+       every queue is down to two.
+     - Bench run ``fill_rate``.
+   * - R4-3
+     - A fill waits in its queue behind a Greeks stream while a PARAM_HI
+       commit to its underlying completes. The plan did not say which word
+       it takes.
+     - Minor
+     - The plan now says that each fill reads its own input's table copy in
+       the cycle after it is accepted and keeps the word in its queue entry,
+       so the commit does not reach it. The entries' word storage is in the
+       synthesized cell count.
+     - Bench run ``params``.
+   * - R4-4
+     - The epoch counter restarts at the FILL_EN write, cycle 0 is the
+       readies' first rise, and EPOCH_LEN was "sampled at the restart". A
+       write of EPOCH_LEN between the two left L open.
+     - Minor
+     - The interface now takes L as EPOCH_LEN stands in the cycle before
+       cycle 0, which is what the counter does.
+     - Bench run ``epochs``.
+   * - R4-5
+     - A PARAM_HI write made during the reset or the walk had three stated
+       outcomes (taken, free, zero), and the plan said that no parameter
+       write could be erased by the walk.
+     - Moderate
+     - The interface now names the transfer of the second half as the point
+       at which a write is made, leaves a write made during the reset or
+       walk free, and says that its commit is erased by the walk. The plan
+       says that such a commit is lost, since the walk holds the tables'
+       write port.
+     - Bench runs ``axil_core_reset`` and ``resets``.
+   * - R4-6
+     - A CTRL write that sets FILL_EN has its address taken before the reset
+       and its data after the walk. The documents allowed both outcomes.
+     - Moderate
+     - The interface now says that a write whose second half is taken after
+       the walk takes effect, FILL_EN included.
+     - Bench run ``axil_core_reset`` (writes completed after the walk take
+       effect).
+   * - R4-7
+     - BVALID and RVALID stay high for two or three AXI4-Lite edges into an
+       AXI4-Lite reset, where the AXI protocol asks for them low during
+       reset.
+     - Minor
+     - Not changed: the reset is synchronized before it acts, and the
+       interface states when the port closes after the reset falls. A
+       master reset with the port ignores both.
+     - Bench run ``resets`` (AXI4-Lite reset in mid-traffic).
+   * - R4-8
+     - STATUS.CLEARING can read 1 only for a read taken in the few cycles
+       after ``rst_n`` falls, because the port is closed during the walk.
+     - Minor
+     - Not changed. The interface now states it.
+     - Not covered by a bench run.
 
 Cases that held
 ===============

@@ -70,8 +70,10 @@ no output is valid from the 8th core cycle after it falls.
 An AXI4-Lite transaction whose address or data has been taken is completed
 through a core reset and its clear walk. Its response may come during the
 reset or the walk, or after the walk if the port must first take its other
-half. A write that completes after ``rst_n`` falls and before the walk has
-ended may or may not take effect. An AXI4-Lite reset drops a transaction
+half. A write whose second half (address or data) is taken after ``rst_n``
+falls and before the walk has ended may or may not take effect, and a
+parameter commit that it makes is erased by the walk. A write whose second
+half is taken after the walk takes effect, ``CTRL.FILL_EN`` included. An AXI4-Lite reset drops a transaction
 under way without a response, and a dropped write may or may not have taken
 effect. Software must issue it again after the reset. A parameter commit is
 atomic: after an AXI4-Lite reset alone, both parameter copies hold either the
@@ -302,7 +304,7 @@ The epoch counter restarts when ``CTRL.FILL_EN`` is set for the first time
 after a core reset. The cycle in which ``fill0_tready`` and ``fill1_tready``
 first read 1 after that (every queue is empty, so they rise together) is
 cycle 0 of epoch 0. The epoch then advances by one every L core cycles, where
-L is ``EPOCH_LEN`` sampled at the restart (0 is taken as 1), so cycle k lies
+L is ``EPOCH_LEN`` as it stands in the cycle before cycle 0 (0 is taken as 1), so cycle k lies
 in epoch k div L. The counter keeps running until the next core reset,
 whatever ``CTRL.FILL_EN`` does later, so intensity decays in real time while
 fills are disabled. A write to ``EPOCH_LEN`` therefore takes effect at the

@@ -91,11 +91,18 @@ on edge 1, merge on edge 11, credit back on edge 12) and the hedge loop 15
 cycles (report queued on edge 14, taken by the north register, credit back
 on edge 16), so 12 and 16 credits sustain one fill per cycle per slice with
 one cycle of waiting behind another slice's report. ``fill0_tready`` and
-``fill1_tready`` are one decision: both are high while every slice's fill
-queue holds at most 2 entries, because the next two edges' fills may all go
-to one slice. A queue that holds a backlog after a stall therefore drains
-while both inputs wait, and neither input can be held off while the other
-keeps its slice busy.
+``fill1_tready`` are one registered decision. For every slice the dispatch
+takes the entries that its queue will hold after the coming edge (entries
+now, plus the fills in the ingress registers for that slice, less the fill
+issued) and adds the fills that the present readies may admit on that edge.
+Both readies are high in the next cycle only if that sum is at most 2 for
+every slice, so the two fills that they may then admit never overflow the 4
+entries. After a stall both inputs therefore stay closed until every queue
+is down to 2, and a backlog drains instead of being refilled by one input
+while the other waits. Each fill reads its parameter word from its own
+input's table copy in the cycle after it is accepted, and a queued fill keeps
+that word in its queue entry, so a commit that completes while the fill
+waits does not reach it.
 
 Window and banks
 ----------------
@@ -227,8 +234,11 @@ for it.
 No SRAM has a reset. After a core reset, the clear walk writes zeros into
 every Greeks, accumulator, last-reported and parameter row, all banks in
 parallel, in 256 cycles. Every port, AXI4-Lite included, stays not ready
-until it ends, so a parameter write can never be erased by the walk. Fills
-wait in addition for ``CTRL.FILL_EN``, which a core reset clears.
+until it ends, so a parameter write taken after the walk can never be erased
+by it. A write whose second half was taken before the walk ended is still
+answered, and a commit that it makes during the reset or the walk is lost,
+since the walk has the tables' write port. Fills wait in addition for
+``CTRL.FILL_EN``, which a core reset clears.
 
 Floorplan
 =========
