@@ -27,7 +27,7 @@ export SLICE_SCAN_REPORT = $(TOP_SLICE_SCAN)
 export TOP_PRIMARY_VT = $(PRIMARY_VT)
 
 # Stage databases are kept, though pattern rules make them intermediate
-TOP_STAGES = 1_floorplan 2_pdn 3_pins 4_place 5_cts 6_groute 7_route 8_eco 9_shift final
+TOP_STAGES = 1_floorplan 2_pdn 3_pins 4_place 5_cts 6_groute 7_route 8_eco 9_shift 10_vt final
 .SECONDARY: $(foreach r,$(TOP_REVISIONS),$(foreach s,$(TOP_STAGES),$(foreach e,odb def v,$(TOP_DIR)/$(r)/$(s).$(e)))) \
             $(foreach r,$(TOP_REVISIONS),$(TOP_DIR)/$(r)/final.spef)
 
@@ -75,7 +75,13 @@ $(TOP_DIR)/%/8_eco.odb: $(TOP_DIR)/%/7_route.odb $(PNR_HOOKS)/routed_repair.tcl
 $(TOP_DIR)/%/9_shift.odb: $(TOP_DIR)/%/8_eco.odb $(PNR_HOOKS)/shift_repair.tcl constraints/hda_top.shift.sdc
 	$(top_env) $(PNR_RUN) -log $(@D)/9_shift.log flow/top/shift.tcl
 
-$(TOP_DIR)/%/final.odb: $(TOP_DIR)/%/9_shift.odb
+# Five sessions, each with one corner loaded
+$(TOP_DIR)/%/10_vt.odb: $(TOP_DIR)/%/9_shift.odb
+	for step in list measure choose check apply; do \
+	  $(top_env) VT_STEP=$$step $(PNR_RUN) -log $(@D)/10_vt_$$step.log flow/top/vt_swap.tcl || exit 1; \
+	done
+
+$(TOP_DIR)/%/final.odb: $(TOP_DIR)/%/10_vt.odb
 	$(top_env) $(PNR_RUN) -log $(@D)/final.log flow/top/final.tcl
 
 # The layer file lists the LEFs relative to the DEF's folder, so it is

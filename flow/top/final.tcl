@@ -3,7 +3,7 @@
 # Top extraction, final netlist and routed timing reports
 # ============================================================================
 
-set stage_input  9_shift
+set stage_input  10_vt
 set both_corners 1
 set tree_built   1
 source [file join [file dirname [info script]] load.tcl]
