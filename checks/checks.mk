@@ -111,6 +111,10 @@ FLAT_SLICE_SPEF    ?= build/flow/slice/final.spef
 FLAT_TOP_NETLIST   ?= build/flow/top/$(revision)/final.v
 FLAT_TOP_SPEF      ?= build/flow/top/$(revision)/final.spef
 
+# Optional: one slice SPEF per instance, and a file of every endpoint's slack
+FLAT_SLICE_SPEFS   ?=
+FLAT_SLACKS        ?=
+
 FLAT_LIBS_SS = $(LIBS_SLOW) $(CHECK_SRAM_LIBS)
 FLAT_LIBS_FF = $(LIBS_FAST) $(CHECK_SRAM_LIBS)
 
@@ -126,7 +130,7 @@ $(foreach revision,$(FLAT_REVISIONS),$(foreach mode,$(FLAT_MODES),$(foreach corn
   FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
   FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) FLAT_SLICE_SPEF=$(FLAT_SLICE_SPEF) \
   FLAT_SLICE_INSTANCES="$(FLAT_SLICES)" FLAT_PATHS=$(FLAT_PATHS) FLAT_CLOCKS=$(FLAT_CLOCKS) \
-  FLAT_SRAMS="$(FLAT_SRAMS)" \
+  FLAT_SRAMS="$(FLAT_SRAMS)" FLAT_SLICE_SPEFS="$(FLAT_SLICE_SPEFS)" FLAT_SLACKS=$(FLAT_SLACKS) \
   timeout $(CHECKS_LIMIT) $(PNR_RUN) checks/timing/flat_timing.tcl > $(flat_log) 2>&1; \
   status=$$?; \
   grep -E '^(flat timing|FAIL)' $(flat_log); \
@@ -268,3 +272,4 @@ clock-tree-bad:
 	  grep -qx 'clock tree: FAIL' $(CHECKS_DIR)/clock_tree_bad_group.log
 
 include checks/revisions/revisions.mk
+include checks/timing/coupled.mk

@@ -243,9 +243,17 @@ since the walk has the tables' write port. Fills wait in addition for
 Floorplan
 =========
 
-Signals at the top cross a slice only on M7, which is vertical. All
-horizontal top wiring therefore runs in a band between the two slice rows, and
-the slices are placed as a 2 x 2 array around it. The south row is placed R0
+The top logic lies in a horizontal band between the two slice rows, and the
+slices are placed as a 2 x 2 array around it. Top signals cross the slices
+north to south on M7, which the slices do not use, and east to west on the
+M6 tracks that the slices' own M6 straps and wires leave free, because the
+band alone has too few tracks for the buses that cross it (1,713 nets
+against 1,253 tracks when the abstract closed M6). Neither level's SPEF holds
+the coupling between the two levels' wires. Extracted together once
+(``make coupled-timing``, run R45), it costs up to 6.5 ps of setup at SS on
+paths within 5% of the period of failing, at the top and in the slices
+alike, and up to 3 ps of hold at FF inside the slices. The slice keeps more
+margin than that, and the tops do not. The south row is placed R0
 and the north row MX, so both face the band.
 
 The slice is cut into four columns, one per lane group. Each column holds its

@@ -25,6 +25,17 @@ proc stop {message} {
   exit 1
 }
 
+# One SPEF for each slice instance, in the order of the instances, where
+# FLAT_SLICE_SPEFS lists them (the slices extracted with the top's wires
+# over each). Otherwise the one slice SPEF serves all four.
+set slice_spefs [lrepeat [llength $slices] $slice_spef]
+if {[info exists ::env(FLAT_SLICE_SPEFS)] && $::env(FLAT_SLICE_SPEFS) ne ""} {
+  set slice_spefs $::env(FLAT_SLICE_SPEFS)
+  if {[llength $slice_spefs] != [llength $slices]} {
+    stop "[llength $slice_spefs] slice SPEFs for the [llength $slices] slices $slices"
+  }
+}
+
 if {$clocks ni {propagated ideal}} {
   stop "FLAT_CLOCKS must be propagated or ideal, not $clocks"
 }
@@ -33,7 +44,7 @@ if {[llength $::env(FLAT_LIBS)] == 0} {
   stop "no Liberty is given for the corner $corner"
 }
 set missing 0
-foreach file [concat $::env(FLAT_LEFS) $::env(FLAT_LIBS) $sdc_file $top_netlist $top_spef $slice_netlist $slice_spef] {
+foreach file [concat $::env(FLAT_LEFS) $::env(FLAT_LIBS) $sdc_file $top_netlist $top_spef $slice_netlist [lsort -unique $slice_spefs]] {
   if {![file readable $file]} {
     puts "FAIL  missing input $file"
     incr missing
@@ -132,9 +143,9 @@ set_timing_derate -late  1.10 -cell_delay $slice_memories
 if {[catch {read_spef $top_spef} error]} {
   stop "cannot read $top_spef: $error"
 }
-foreach instance $slices {
-  if {[catch {read_spef -path $instance $slice_spef} error]} {
-    stop "cannot read $slice_spef for $instance: $error"
+foreach instance $slices spef $slice_spefs {
+  if {[catch {read_spef -path $instance $spef} error]} {
+    stop "cannot read $spef for $instance: $error"
   }
 }
 
@@ -279,6 +290,31 @@ foreach {check delay} {setup max hold min} {
     puts [format "%-22s %-22s %8.1f ps  %s -> %s" $title "worst $check" [get_property $path slack] \
         [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
   }
+}
+
+# ----------------------------------------------------------------------------
+# Endpoint slacks
+# ----------------------------------------------------------------------------
+# Written only where FLAT_SLACKS names a file, so that two runs can be
+# compared endpoint by endpoint.
+if {[info exists ::env(FLAT_SLACKS)] && $::env(FLAT_SLACKS) ne ""} {
+  figure "hold TNS" [total_negative_slack -min]
+  set endpoints [sta::endpoints]
+  if {[llength $endpoints] == 0} {
+    stop "the timer lists no endpoint"
+  }
+  set slack_file [open $::env(FLAT_SLACKS) w]
+  puts $slack_file "endpoint\tsetup_ps\thold_ps"
+  foreach pin $endpoints {
+    set row [list [get_full_name $pin]]
+    foreach property {slack_max slack_min} {
+      set slack [get_property $pin $property]
+      lappend row [expr {[string is double -strict $slack] && abs($slack) < 1e15 ? [format %.2f $slack] : "-"}]
+    }
+    puts $slack_file [join $row "\t"]
+  }
+  close $slack_file
+  puts [format "%-22s %-22s %8d" $title "endpoints written" [llength $endpoints]]
 }
 
 # ----------------------------------------------------------------------------
