@@ -66,6 +66,52 @@ global_placement -timing_driven -density $place_density \
 write_stage 4_1_global
 
 # ----------------------------------------------------------------------------
+# Clock entry rows
+# ----------------------------------------------------------------------------
+# The short rows at the channel's foot are kept for the clock entry. The tree
+# later fills them with its root, chain and leaf cells, and a register that
+# global placement had put there was then legalized into the band, 137 um
+# from the clock gate copy that the tree had placed beside it (run R47, A0's
+# u_axil.read_word[3]: 81 ps of clock slew, 67.8 ps of port skew). Registers
+# and clock gates in the channel below the band move up to the band's lowest
+# row before the chains are stitched.
+set entry_top 0
+set entry_x0  ""
+set entry_x1  ""
+foreach row [$block getRows] {
+  if {[string match clock_entry_row_* [$row getName]]} {
+    set box [$row getBBox]
+    set entry_top [expr {max($entry_top, [$box yMax])}]
+    set entry_x0  [expr {$entry_x0 eq "" ? [$box xMin] : min($entry_x0, [$box xMin])}]
+    set entry_x1  [expr {$entry_x1 eq "" ? [$box xMax] : max($entry_x1, [$box xMax])}]
+  }
+}
+set band_row_y ""
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= $entry_top && [$box xMin] <= $entry_x0 && [$box xMax] >= $entry_x1} {
+    if {$band_row_y eq "" || [$box yMin] < $band_row_y} {
+      set band_row_y [$box yMin]
+    }
+  }
+}
+if {$band_row_y eq ""} {
+  error "no row above the clock entry rows spans them"
+}
+set lifted 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(SDF|DFF|ICG)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  if {$y < $band_row_y && $x >= $entry_x0 && $x < $entry_x1} {
+    $inst setLocation $x $band_row_y
+    incr lifted
+  }
+}
+puts "Registers and clock gates lifted out of the clock entry rows: $lifted"
+
+# ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
 # The top's own flops form chains 0 and 1, west half and east half, each

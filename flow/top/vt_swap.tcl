@@ -43,9 +43,11 @@ set_thread_count $threads
 set reports $results/reports
 file mkdir $reports
 
-# Sign-off's own extraction read paths of the rq_tready window up to 2 ps
-# worse for setup and 1.7 ps worse for hold than this one (run R45).
-set setup_margin 4.0
+# Sign-off's own parasitics read paths of the rq_tready window up to 2 ps
+# worse for setup and 1.7 ps worse for hold than this extraction, and an
+# AXI4-Lite input path with a 1.9 kOhm wire up the channel 9.8 ps worse
+# (run R46), so the setup margin covers the worst of them.
+set setup_margin 10.0
 set hold_margin  3.0
 set flavours     {R L SL}
 
@@ -224,7 +226,13 @@ if {$step eq "choose"} {
     }
     puts $log [format "%s %s: %.1f ps" $what $end_pin $slack]
     set projected $slack
-    foreach option [lsort -real -decreasing -index $gain_index $options] {
+    set timed {}
+    foreach option $options {
+      if {[lindex $option $gain_index] ne ""} {
+        lappend timed $option
+      }
+    }
+    foreach option [lsort -real -decreasing -index $gain_index $timed] {
       if {$projected >= $margin} {
         break
       }
@@ -241,7 +249,8 @@ if {$step eq "choose"} {
       lappend chosen_cells $inst
       lappend choice [list $side $inst $master $target]
       set projected [expr {$projected + $gain}]
-      puts $log [format "  %s %s -> %s: %+.1f ps alone, %.1f ps behind it" $inst $master $target $gain $other]
+      set behind [expr {$other eq "" ? "no timed endpoint" : [format "%.1f ps" $other]}]
+      puts $log [format "  %s %s -> %s: %+.1f ps alone, %s behind it" $inst $master $target $gain $behind]
     }
   }
   close $log
