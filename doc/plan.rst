@@ -365,6 +365,14 @@ east edge.
 SLVT cells are limited to 28% of cells. The clock distribution is planned
 by hand at both levels, as described in the next section.
 
+The routed tops are repaired on extracted parasitics with both corners
+loaded. The port budgets count from the register nearest the mean arrival,
+which differs between SS and FF, so a last stage times one corner a session
+and swaps cells between the R, L and SL flavours, which share footprints,
+on the paths within 10 ps of setup or 3 ps of hold. The 10 ps cover the
+difference between the flow's parasitics and sign-off's on long wires
+(run R46).
+
 Clock distribution
 ==================
 

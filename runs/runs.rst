@@ -123,6 +123,18 @@ R44    8d26bc7     A0 top        sign-off (whole)       -3.5      -21.0      +5.
 R44    8d26bc7     B0 top        sign-off (whole)       -12.6     -24.2      +3.3    n/a       886    n/a
 R44    8d26bc7     A0 flat       flat timing            -1.7      -4.2       +4.5    n/a       n/a    n/a
 R44    8d26bc7     B0 flat       flat timing            -10.2     -11.0      +4.0    n/a       n/a    n/a
+R46a   working     A0 top        sign-off (partial)     -10.7     -33.0      +4.0    n/a       n/a    n/a
+R46a   working     B0 top        sign-off (partial)     +3.0      0          -1.3    n/a       n/a    n/a
+R46b   working     A0 top        sign-off (partial)     -0.2      -0.2       +4.0    n/a       n/a    n/a
+R46b   working     B0 top        sign-off (partial)     -9.3      -9.3       +0.8    n/a       n/a    n/a
+R46    ad73f3e     A0 top        sign-off (partial)     -0.2      -0.3       +2.8    n/a       n/a    n/a
+R46    ad73f3e     B0 top        sign-off (partial)     +3.0      0          +1.8    n/a       n/a    n/a
+R46d   working     A0 top        sign-off (partial)     -0.8      -1.4       +1.6    n/a       n/a    n/a
+R46d   working     B0 top        sign-off (partial)     +3.9      0          +0.7    n/a       n/a    n/a
+R46e   working     A0 top        sign-off (partial)     +4.7      0          +1.5    n/a       n/a    n/a
+R46e   working     B0 top        sign-off (partial)     +4.2      0          +1.1    n/a       n/a    n/a
+R45    ad73f3e     A0 flat       coupled flat timing    -10.0     -82.8      +5.1    n/a       n/a    n/a
+R45    ad73f3e     B0 flat       coupled flat timing    +1.8      0          +4.4    n/a       n/a    n/a
 R35c   4943655     A0 flat       flat timing            -63.7     -5,767     -6.6    n/a       n/a    n/a
 R35c   4943655     B0 flat       flat timing            -39.2     -1,644     -9.3    n/a       n/a    n/a
 =====  ==========  ============  =====================  ========  =========  ======  ========  =====  ===========
@@ -158,3 +170,5 @@ Records
 - r21_clock_distribution.rst: the clock distribution planned by hand at both levels (R37), the drivers over the straps, the AXI4-Lite chain and the requote window (R38, R39)
 - r22_equivalence_and_requote_cone.rst: equivalence in two steps, the requote ready cone kept from hold repair, the abstract's drawn M5 shapes and the release run (R40)
 - r23_port_buffer_legalization.rst: B0's AXI4-Lite register off its clock leaf (R42), the ready window and its SLVT padding (R43), a third attempt at the slice's clock budgets (R42s) and the release run (R44)
+- r24_coupled_extraction.rst: both tops timed flat with each level's metal in the other's extraction, and the margin that the coupling needs (R45)
+- r25_threshold_swaps.rst: the new RTL and B0 outline laid out, threshold swaps on the routed tops judged one corner a session (R46), and the release run (R47)
