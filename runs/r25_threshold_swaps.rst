@@ -106,6 +106,32 @@ resistors where the router's has 41, with the same totals. The swap stage's
 setup margin was raised to 10 ps, which brought it onto the path's long-wire
 buffer (R to SL), and every slack item then passed at both tops (R46e).
 
+Release run R47
+===============
+
+R47 is ``make signoff`` from a clean checkout of commit f4382f3, with the
+release build empty. Its first attempt stopped when a run of ``.ci/run``
+beside it ran the machine out of memory during A0's sign-off. The sign-off
+runs of both tops and the project's own checks were then run again, one at
+a time, on the same build, with the commands of ``scripts/signoff_all.sh``;
+the slice's whole run and every layout are those of the first attempt. The
+threshold swap stage swapped 19 cells in A0 and 40 in B0. Verdict lines:
+
+.. code-block:: text
+
+   SIGNOFF PASS hda_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN hda_top_a0 (not signed off): 28 passed; open: drc; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF OPEN hda_top_b0 (not signed off): 28 passed; open: drc; not applicable: frozen, antenna, rebuilt, faults, record
+
+Both tops pass slack (A0 setup +4.7 ps, hold +1.5 ps; B0 +4.2 ps and
++1.1 ps), clocks and every other check. The open item is the 'tool:' row of
+deck rule M4.W.3 (A0 934, B0 890 markers). Of the project's own checks,
+scan shift, four-state, SLVT share, power budget, flat timing (A0 setup
++2.0 ps, B0 +1.4 ps) and the revision comparison pass; the slice's clock
+tree budgets (206.1 ps and 36.8 ps at SS) and the tops' second equivalence
+step (1542 registers without a partner in A0) fail, as listed in
+signoff/pending.
+
 Not checked
 ===========
 

@@ -133,6 +133,11 @@ R46d   working     A0 top        sign-off (partial)     -0.8      -1.4       +1.
 R46d   working     B0 top        sign-off (partial)     +3.9      0          +0.7    n/a       n/a    n/a
 R46e   working     A0 top        sign-off (partial)     +4.7      0          +1.5    n/a       n/a    n/a
 R46e   working     B0 top        sign-off (partial)     +4.2      0          +1.1    n/a       n/a    n/a
+R47    f4382f3     slice         sign-off (whole)       +14.4     0          +8.2    0         0      n/a
+R47    f4382f3     A0 top        sign-off (whole)       +4.7      0          +1.5    n/a       934    n/a
+R47    f4382f3     B0 top        sign-off (whole)       +4.2      0          +1.1    n/a       890    n/a
+R47    f4382f3     A0 flat       flat timing            +2.0      0          +4.6    n/a       n/a    n/a
+R47    f4382f3     B0 flat       flat timing            +1.4      0          +3.1    n/a       n/a    n/a
 R45    ad73f3e     A0 flat       coupled flat timing    -10.0     -82.8      +5.1    n/a       n/a    n/a
 R45    ad73f3e     B0 flat       coupled flat timing    +1.8      0          +4.4    n/a       n/a    n/a
 R35c   4943655     A0 flat       flat timing            -63.7     -5,767     -6.6    n/a       n/a    n/a

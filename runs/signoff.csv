@@ -25,19 +25,19 @@ hda_top_a0,bench_same_underlying_fills_per_kcycle,1000
 hda_top_a0,bench_same_underlying_two_input_fills_per_kcycle,1000
 hda_top_a0,bench_steady_end_ns,2584
 hda_top_a0,bench_steady_start_ns,1304
-hda_top_a0,cell_area_um2,10447.9
-hda_top_a0,core_area_um2,64277.4
+hda_top_a0,cell_area_um2,10551.3
+hda_top_a0,core_area_um2,64181.5
 hda_top_a0,die_area_um2,120208
 hda_top_a0,excepted_endpoints,28
 hda_top_a0,exceptions,14
-hda_top_a0,hold_slack_ns,0.005193
+hda_top_a0,hold_slack_ns,0.00154
 hda_top_a0,max_delays_ns,0.64
 hda_top_a0,period_ns,0.64
-hda_top_a0,power_mw,539.801
-hda_top_a0,setup_slack_ns,-0.003464
-hda_top_a0,synth_cells,34944
-hda_top_a0,timed_endpoints,72046
-hda_top_a0,wire_length_um,648065
+hda_top_a0,power_mw,540.389
+hda_top_a0,setup_slack_ns,0.004726
+hda_top_a0,synth_cells,34975
+hda_top_a0,timed_endpoints,72076
+hda_top_a0,wire_length_um,641742
 hda_top_b0,bench_cycles,6215
 hda_top_b0,bench_fills_per_kcycle,2000
 hda_top_b0,bench_requote_latency_cycles,12
@@ -45,16 +45,16 @@ hda_top_b0,bench_same_underlying_fills_per_kcycle,1000
 hda_top_b0,bench_same_underlying_two_input_fills_per_kcycle,1000
 hda_top_b0,bench_steady_end_ns,2584
 hda_top_b0,bench_steady_start_ns,1304
-hda_top_b0,cell_area_um2,10563.3
-hda_top_b0,core_area_um2,64277.4
-hda_top_b0,die_area_um2,113013
+hda_top_b0,cell_area_um2,10545.6
+hda_top_b0,core_area_um2,64181.5
+hda_top_b0,die_area_um2,112917
 hda_top_b0,excepted_endpoints,28
 hda_top_b0,exceptions,14
-hda_top_b0,hold_slack_ns,0.003348
+hda_top_b0,hold_slack_ns,0.001133
 hda_top_b0,max_delays_ns,0.64
 hda_top_b0,period_ns,0.64
-hda_top_b0,power_mw,540.538
-hda_top_b0,setup_slack_ns,-0.012603
-hda_top_b0,synth_cells,34944
-hda_top_b0,timed_endpoints,72044
-hda_top_b0,wire_length_um,663818
+hda_top_b0,power_mw,540.157
+hda_top_b0,setup_slack_ns,0.004218
+hda_top_b0,synth_cells,34975
+hda_top_b0,timed_endpoints,72002
+hda_top_b0,wire_length_um,648037
