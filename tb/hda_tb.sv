@@ -3450,7 +3450,35 @@ module hda_tb;
       gen_under[1] = '{8};
       tick(100);
       rate_window("slice0_one_underlying", SLICE_BAR, SHARE_BAR);
+
+      queued_words();
       finish_run();
+    endtask
+
+    // Fills wait in slice 0's queue through a long Greeks burst while fill1
+    // looks up other words. The gains are zero, so max_width is the base
+    // width and a fill that took another underlying's word is seen at once.
+    task automatic queued_words();
+      gen_left[0] = 0;
+      gen_left[1] = 0;
+      fills_sent();
+      set_param(0, param_word(24'hFFFFFF, 20, 0, 0, 200, 250));
+      set_param(8, param_word(24'hFFFFFF, 45, 0, 0, 40, 250));
+      set_param(1, param_word(24'hFFFFFF, 120, 0, 0, 100, 250));
+      set_param(4, param_word(24'hFFFFFF, 70, 0, 0, 60, 65));
+
+      // fill1 on slice 1
+      generate_fills(0, '{0, 8}, 1000000);
+      generate_fills(1, '{1}, 1000000);
+      tick(20);
+      greeks_burst(12);
+      tick(40);
+
+      // fill1 on slice 0
+      gen_under[1] = '{4};
+      tick(20);
+      greeks_burst(12);
+      tick(40);
     endtask
 
     // =========================================================================

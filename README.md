@@ -100,9 +100,10 @@ count stands as measured.
   functional mode from a reset (runs/r19_mutant_survivors.rst), the epoch
   armed flag, and, new in R47, the dispatch's parameter write for the
   second input held on (`u_dispatch.write_second_valid` stuck at 1 in
-  slice 0's queue), which no bench run catches yet. A test that queues
-  fills of different parameter words in one slice while fill1 offers
-  fills to it is not written.
+  slice 0's queue). The bench run `fill_rate` now ends with a case that
+  queues fills of different parameter words in slice 0 while fill1 offers
+  fills of other words, which fails on the RTL with that write held on;
+  sign-off's mutant draw has not been run again on it.
 - Power: sign-off adds each SRAM's stated power to the fake SRAM model's
   own Liberty power (about 69 mW per slice against the 31 mW stated), so
   its block figure (540.4 mW for A0) is over the 300 mW budget. With each
